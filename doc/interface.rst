@@ -1,0 +1,696 @@
+==================================================
+Delayed-jet timing combiner: ports and registers
+==================================================
+
+The block (``djc_top``) takes up to four calorimeter hits per compute cycle
+from the link block to the north and returns one frame of three 48-bit words
+for every bunch crossing. A crossing lasts three compute cycles. Each hit is
+calibrated through its lane's mapping table, weighted into energy moments and
+summed into one of ``NUM_CONES`` cones. At the end of the crossing the three
+most energetic cones are ranked, their mean time and time variance are
+computed, and the thresholds selected by the pileup index are applied. A host
+loads the tables through a register port on its own clock.
+
+The reference model (``model/``) defines every bit. Where the model and this
+document disagree, one of them is wrong and must be fixed.
+
+``NUM_CONES`` is fixed when the block is built, and you can read it in the
+``INFO`` register.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 12 53
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - compute clock
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - compute-domain reset, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - configuration clock, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - configuration-domain reset, active low
+   * - ``hit_valid``
+     - in
+     - 4
+     - ``clk``
+     - bit n is high when lane n holds a hit
+   * - ``hit_data``
+     - in
+     - 128
+     - ``clk``
+     - lane n in bits 32n+31 to 32n (see `Hit word`_)
+   * - ``hit_crossing_start``
+     - in
+     - 1
+     - ``clk``
+     - marks the first of the three cycles of a crossing
+   * - ``frame_valid``
+     - out
+     - 1
+     - ``clk``
+     - a frame word is on ``frame_data``
+   * - ``frame_start``
+     - out
+     - 1
+     - ``clk``
+     - word 0 of a frame is on ``frame_data``
+   * - ``frame_data``
+     - out
+     - 48
+     - ``clk``
+     - frame word (see `Frame word`_), 0 while ``frame_valid`` is low
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - access request
+   * - ``cfg_we``
+     - in
+     - 1
+     - ``cfg_clk``
+     - write when high, read when low
+   * - ``cfg_addr``
+     - in
+     - 16
+     - ``cfg_clk``
+     - word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - access done, driven by a ``cfg_clk`` register
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - read data while ``cfg_ack`` is high, 0 otherwise, driven by
+       ``cfg_clk`` registers
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, held at 0 in functional use
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronizers, held at 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk`` or ``cfg_clk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk`` or ``cfg_clk``
+     - scan chain outputs, tied low in the RTL until the chains are stitched
+
+The clock frequencies and the port timing budgets are given under Clocks and
+modes and under Timing budgets in the specification (``doc/spec.rst``).
+
+Hit input
+=========
+
+Hit word
+--------
+
+Each lane carries one 32-bit hit word. The word is ignored while the lane's
+``hit_valid`` bit is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - bits
+     - field
+     - unit
+   * - [8:0]
+     - crystal index
+     - address into the lane's table
+   * - [18:9]
+     - ET
+     - 0.5 GeV, unsigned
+   * - [26:19]
+     - time
+     - 100 ps, unsigned
+   * - [31:27]
+     - quality
+     - flags, compared with ``QUALITY_REJECT``
+
+Crossings
+---------
+
+A crossing is three consecutive compute cycles, called phases 0, 1 and 2. The
+link block raises ``hit_crossing_start`` in the phase-0 cycle of every
+crossing. Up to four hits arrive in each phase, so a crossing holds at most 12
+hits. There is no backpressure, and every cycle can carry hits on all four
+lanes. How the block follows the markers is given under `Crossing control`_.
+
+Processing
+==========
+
+Lane-table word
+---------------
+
+Each lane has its own table of 512 words of 16 bits, addressed by the crystal
+index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - bits
+     - field
+     - meaning
+   * - [8:0]
+     - offset
+     - signed time offset, two's complement, in units of 100 ps
+   * - [12:9]
+     - cone id
+     - cone that the crystal belongs to
+   * - [13]
+     - mask
+     - 1 rejects every hit on the crystal
+   * - [15:14]
+     - spare
+     - stored and read back, otherwise unused
+
+The tables are SRAM. Neither reset clears them, and their content is unknown
+until the host has written them.
+
+Calibration and accept rule
+---------------------------
+
+The calibrated time is ``t = clamp(time + offset, 0, 255)``.
+
+A hit is accepted when all of the following hold:
+
+* its ``hit_valid`` bit is high,
+* its crossing is functional (see `Crossing control`_),
+* the mask bit of its table word is 0,
+* ``quality & QUALITY_REJECT`` is 0.
+
+``QUALITY_REJECT`` and ``PILEUP_SHIFT`` are copied once per crossing, in its
+phase-0 cycle, and every hit of the crossing uses that copy.
+
+Moments, cone sums and region sum
+---------------------------------
+
+An accepted hit has the moments ``E = ET`` (10 bits), ``E*t`` (18 bits) and
+``E*t*t`` (26 bits). It always adds its ET to the region sum. It adds its
+moments to cone ``cone id`` only when the cone id is below ``NUM_CONES``, and
+to no cone otherwise.
+
+Every cone sums over one crossing and starts from zero in the next. The sums
+are E (14 bits), S1 = sum of ``E*t`` (22 bits) and S2 = sum of ``E*t*t`` (30
+bits). The region sum is 14 bits. Twelve hits of ET 1023 at t = 255 fit in
+every sum, so no sum saturates.
+
+Pileup index
+------------
+
+The pileup index of a crossing is ``min(15, region_sum >> PILEUP_SHIFT)``. It
+selects the entry ``THRESHOLD[index]`` that every word of the crossing's frame
+is judged against, and it is reported in every word.
+
+Mean time and variance
+----------------------
+
+For a cone with E > 0, let ``p = floor(log2 E)`` (0 to 13), and let ``k`` be
+the seven bits below the leading one of E::
+
+    k = (E >> (p - 7)) & 127      when p >= 7
+    k = (E << (7 - p)) & 127      when p < 7
+
+The reciprocal table has 128 entries of two 16-bit fields, rounded up so that
+the reciprocal is never below 1/E::
+
+    R[k] = ceil(2^22 / (128 + k))          R[0] = 32768, R[127] = 16449
+    Q[k] = ceil(2^29 / (128 + k)^2)        Q[0] = 32768, Q[127] = 8257
+
+The mean time m and the variance v are::
+
+    m_raw = floor(S1 * R[k] / 2^(15 + p))         m = min(255, m_raw)
+    D     = S2 * E - S1 * S1                      (never negative, 44 bits)
+    v_raw = floor(D * Q[k] / 2^(15 + 2p))         v = min(1023, v_raw)
+
+A cone with E = 0 gives m = 0 and v = 0. The variance is formed from D rather
+than as the difference of two means, because the table's error in a mean of
+``t*t`` would swamp a 10-bit variance.
+
+The arithmetic gives these bounds, which the model's unit tests check:
+
+* m is never below ``floor(S1 / E)``, and v is never below
+  ``min(1023, floor(D / E^2))``.
+* A single hit with E below 256 gives m equal to its own t exactly, and v = 0.
+* Above the exact floor, the error is at most about 0.8% of m and 1.6% of v,
+  plus one LSB.
+
+Thresholds
+----------
+
+Each of the 16 threshold entries is one 32-bit word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - test
+   * - [7:0]
+     - delay
+     - ``delay_pass = m > delay``
+   * - [17:8]
+     - variance
+     - ``variance_pass = v <= variance``
+   * - [31:18]
+     - energy
+     - ``energy_pass = E > energy``
+
+``delayed_jet`` is the AND of the three results. A cone with E = 0 never
+passes the energy test.
+
+Ranking
+-------
+
+The frame reports the three cones with the largest E, most energetic first.
+Of two cones with equal energy, the lower id ranks first. A crossing without
+accepted hits still
+sends a frame, naming cones 0, 1 and 2.
+
+Frame output
+============
+
+Frame word
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - [3:0]
+     - cone id
+   * - [17:4]
+     - cone energy E
+   * - [25:18]
+     - mean time m
+   * - [35:26]
+     - variance v
+   * - [36]
+     - ``delay_pass``
+   * - [37]
+     - ``variance_pass``
+   * - [38]
+     - ``energy_pass``
+   * - [39]
+     - ``delayed_jet``
+   * - [43:40]
+     - pileup index
+   * - [45:44]
+     - rank (0 is the most energetic)
+   * - [47:46]
+     - crossing count modulo 4
+
+The crossing count is the number of crossings since the phase counter was
+last aligned, modulo 4. The first aligned crossing is 0. Crossings in load
+mode are counted too, but leaving load mode aligns the counter again, so the
+first functional crossing after load mode is always 0.
+
+Frame timing and latency
+------------------------
+
+Latency is fixed at 16 compute cycles for every crossing. It is counted from
+cycle c, in which the crossing's last hit word (phase 2) is on ``hit_data``,
+to the cycle in which word 0 of its frame is on ``frame_data``. Each register
+stage adds one cycle. The ``INFO`` register reports the value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - cycle
+     - ``hit_*``
+     - ``frame_*``
+   * - c - 2
+     - phase 0, ``hit_crossing_start`` high
+     -
+   * - c - 1
+     - phase 1
+     -
+   * - c
+     - phase 2, last hit word
+     -
+   * - c + 16
+     -
+     - word 0 (rank 0), ``frame_valid`` and ``frame_start`` high
+   * - c + 17
+     -
+     - word 1 (rank 1), ``frame_valid`` high
+   * - c + 18
+     -
+     - word 2 (rank 2), ``frame_valid`` high
+
+Frames of consecutive crossings follow each other without a gap, so under
+steady traffic ``frame_valid`` stays high and ``frame_start`` is high every
+third cycle. Only functional crossings send frames.
+
+Crossing control
+================
+
+A phase counter (modulo 3) follows the markers as they leave the input
+register. It is either aligned or not aligned.
+
+The counter is not aligned after either reset and after the block leaves load
+mode. While it is not aligned, the first cycle with a marker becomes phase 0
+of an aligned crossing, and the crossing count starts at 0. From then on the
+phase advances every cycle. ``STATUS.ALIGNED`` shows the state.
+
+A crossing is functional when, in its phase-0 cycle, the counter is aligned
+and ``CONTROL.LOAD`` is 0, and when it is not cut by a realignment. Only hits
+of functional crossings are accepted. A crossing that started functional
+completes, and its frame is sent whole, even when load mode is entered
+during it.
+
+While the counter is aligned, the markers are checked in every mode:
+
+* A marker in phase 1 or 2 (stray) sets ``STATUS.MARKER_ERROR`` and changes
+  nothing else.
+* A phase 0 without a marker (missing) sets ``STATUS.MARKER_ERROR`` and
+  changes nothing else.
+* When stray markers arrive in the same phase q on two crossings in a row
+  (three cycles apart), the second one realigns the counter. Its cycle becomes
+  phase 0 of a new crossing, the crossing count restarts at 0 and
+  ``STATUS.REALIGNED`` is set. The crossing that was in progress is cut and
+  sends no frame. The crossing before it was complete and sends its frame.
+
+A lasting slip (markers one cycle late from crossing K on) therefore gives
+one missing and one stray marker in each of two crossings, then a
+realignment. The last complete crossing before the realignment covers the
+wrong three cycles but sends its frame, and the cut crossing sends nothing.
+Frames are correct again from the first crossing after the realignment, and
+the latency of every crossing stays at 16 cycles.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - mode
+     - entered by
+     - behaviour
+   * - functional
+     - ``CONTROL.LOAD`` = 0
+     - hits are processed and frames are sent, and the lane tables serve
+       hit lookups
+   * - load
+     - ``CONTROL.LOAD`` = 1, set by either reset
+     - no new crossing is functional and no frame is sent, and the host can
+       load and read the tables
+   * - scan shift
+     - ``scan_en`` = 1 and ``test_mode`` = 1
+     - both clocks run at the scan shift rate and the chains shift,
+       without the SRAMs
+
+Load mode has the same clocks and timing as functional mode.
+
+Load mode for the host
+----------------------
+
+A lane SRAM serves either the hits or the register port, and no crossing in
+flight may see a table or setting change. The accesses that change them
+therefore wait until no functional crossing is left in the pipeline.
+``STATUS.LOAD_ACTIVE`` is 1 when ``CONTROL.LOAD`` is 1 and at least
+24 compute cycles have passed since the phase 0 of the last functional
+crossing. After a reset no functional crossing is in the pipeline, so
+``LOAD_ACTIVE`` follows ``LOAD`` at once.
+
+The accesses that only load mode accepts are lane-table reads and writes, and
+writes to ``THRESHOLD``, ``QUALITY_REJECT`` and ``PILEUP_SHIFT``. They are
+handled as follows:
+
+* While ``LOAD_ACTIVE`` is 1 they are performed.
+* While ``LOAD`` is 1 and ``LOAD_ACTIVE`` is still 0, they wait. The wait
+  ends at most 24 compute cycles after ``LOAD`` was set, so you need not poll
+  ``LOAD_ACTIVE`` before the first table access.
+* While ``LOAD`` is 0 they are acknowledged without effect, a read returns 0,
+  and ``STATUS.REJECTED_ACCESS`` is set.
+
+To load the block, you set ``CONTROL.LOAD``, write the lane tables, the
+threshold table, ``QUALITY_REJECT`` and ``PILEUP_SHIFT``, and clear
+``CONTROL.LOAD``. The counter then aligns to the next marker, and frames
+start with the crossing that marker begins.
+
+Register port
+=============
+
+Handshake
+---------
+
+The port uses a four-phase handshake on ``cfg_clk`` and serves one access at
+a time::
+
+               (1)                      (2)        (3)   (4)   (5)
+    cfg_req    ___/-----------------------------------\___________/----
+    cfg_we,
+    cfg_addr,
+    cfg_wdata  ===X===================================X===========X====
+    cfg_ack    ___________________________/-----------------\__________
+    cfg_rdata  000000000000000000000000000X read data       X0000000000
+
+1. You raise ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
+   stable, and hold them until you see ``cfg_ack``.
+2. The block raises ``cfg_ack`` when the access is done. For a read,
+   ``cfg_rdata`` holds the data while ``cfg_ack`` is high.
+3. You lower ``cfg_req``.
+4. The block lowers ``cfg_ack``, and ``cfg_rdata`` returns to 0.
+5. You may raise ``cfg_req`` again.
+
+The time from (1) to (2) is not fixed, because the request and the answer
+each cross a two-flop synchronizer between ``cfg_clk`` and ``clk``, and an
+access that only load mode accepts may wait for ``LOAD_ACTIVE``. Your host
+must wait for ``cfg_ack`` rather than count cycles. A new request is captured
+only when the previous access has finished on both sides, so two accesses
+never overlap and never meet on one address.
+
+Register map
+------------
+
+Addresses count 32-bit words. Unused data bits read 0. Any address not listed
+reads 0 and ignores writes, without an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 17 22 9 34
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x0000
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - [0] ``LOAD``, 1 selects load mode
+   * - 0x0001
+     - ``STATUS``
+     - R, write 1 to clear [2:0]
+     - 0
+     - sticky bits [0] ``MARKER_ERROR``, [1] ``REALIGNED`` and
+       [2] ``REJECTED_ACCESS``, live bits [3] ``ALIGNED`` and
+       [4] ``LOAD_ACTIVE``
+   * - 0x0002
+     - ``QUALITY_REJECT``
+     - RW, write in load mode only
+     - 0
+     - [4:0] quality flags that reject a hit
+   * - 0x0003
+     - ``PILEUP_SHIFT``
+     - RW, write in load mode only
+     - 0
+     - [3:0] right shift of the region sum
+   * - 0x0004
+     - ``INFO``
+     - R
+     -
+     - [3:0] ``NUM_CONES``, [12:8] latency (16)
+   * - 0x0010 to 0x001F
+     - ``THRESHOLD[0..15]``
+     - RW, write in load mode only
+     - 0
+     - threshold word (see `Thresholds`_)
+   * - 0x1000 + 0x200 L + i
+     - ``LANE_TABLE[L][i]``
+     - RW, load mode only
+     - none
+     - [15:0] table word of lane L (0 to 3), entry i (0 to 511)
+
+The reset value of ``STATUS`` is that of its sticky bits. Its live bits show
+the state at the time of the read.
+
+Resets
+======
+
+Each clock domain has its own reset, which asserts asynchronously and is
+released through a reset synchronizer on its own clock. Each domain also
+sees the other domain's reset, through a reset synchronizer followed by two
+plain flip-flops on the receiving clock, and uses that copy only
+synchronously. The receiving domain therefore acts on the other reset two or
+three of its own clock edges after the reset is asserted, and stops four or
+five edges after it is released. With ``test_mode`` at 1 every reset
+synchronizer passes the raw reset.
+
+``rst_n`` alone resets the compute domain. ``CONTROL`` returns to 0x1, every
+register returns to its reset value, the counter is not aligned, and the
+lane tables keep their content. Frames in flight are lost, and
+``frame_valid``, ``frame_start`` and ``frame_data`` are 0 while ``rst_n`` is
+low. While it sees the compute reset, the configuration side clears its
+pending access and ``cfg_ack`` and captures no request.
+
+``cfg_rst_n`` alone resets the configuration side (``cfg_ack``,
+``cfg_rdata`` and the pending access). The compute domain keeps running, and
+its copy of ``cfg_rst_n`` holds ``CONTROL.LOAD`` at 1 while it is low. The
+block is therefore in load mode after either reset.
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests can meet, or where their
+order would otherwise be open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - two register accesses
+     - Cannot meet. The port serves one access at a time.
+   * - hit lookup and register access on a lane SRAM
+     - Cannot meet. Each lane's SRAM is handed to the register side by its
+       own registered copy of ``LOAD_ACTIVE``, and a table access waits until
+       then.
+   * - write to ``THRESHOLD``, ``QUALITY_REJECT`` or ``PILEUP_SHIFT`` and a
+       crossing that uses it
+     - Cannot meet. The write is performed only while ``LOAD_ACTIVE`` is 1,
+       when no functional crossing is in the pipeline.
+   * - write of 1 to a ``STATUS`` bit in the cycle of the event that sets it
+     - The event wins, and the bit stays set.
+   * - ``CONTROL.LOAD`` set in the middle of a crossing
+     - A crossing that started functional completes with its frame. The next
+       crossing is not functional and sends no frame.
+   * - ``CONTROL.LOAD`` cleared in the middle of a crossing
+     - The crossing in progress started in load mode and sends no frame. The
+       counter drops its alignment, and the next marker begins the first
+       functional crossing (count 0).
+   * - load-only access while ``LOAD`` is 0
+     - Acknowledged without effect, a read returns 0, and
+       ``REJECTED_ACCESS`` is set.
+   * - load-only access while ``LOAD`` is 1 and ``LOAD_ACTIVE`` is 0
+     - Waits until ``LOAD_ACTIVE`` is 1, then is performed.
+   * - single stray marker, single missing marker
+     - ``MARKER_ERROR`` is set and nothing else changes.
+   * - lasting marker slip
+     - Realignment after the second stray marker in the same phase, as under
+       `Crossing control`_. ``MARKER_ERROR`` and ``REALIGNED`` are both set.
+   * - ``rst_n`` alone in mid-traffic
+     - As under `Resets`_. No frame is sent until you clear ``LOAD``, and a
+       frame that was partly sent is cut.
+   * - ``rst_n`` alone in mid-access
+     - ``cfg_ack`` stays low, or falls, once the configuration side sees the
+       reset. An access whose compute-side work ended before ``rst_n`` fell
+       may still be acknowledged before then, with its own read data. A
+       request that you still hold is captured again after the reset and
+       performed then, whether or not it was performed before.
+   * - request held across a compute reset
+     - As in the row above. The access is performed at least once after the
+       reset, against the reset values (``LOAD`` = 1).
+   * - access in the first cycle after ``rst_n`` ends
+     - Captured once the configuration side stops seeing the compute reset
+       (see `Resets`_), when the compute domain is already running. It is
+       performed and acknowledged normally.
+   * - hits in the cycles after ``rst_n`` ends
+     - Hits and markers before the compute domain leaves reset are ignored.
+       The block is in load mode, so no hit gives a frame until you clear
+       ``LOAD``.
+   * - ``cfg_rst_n`` alone in mid-traffic
+     - ``LOAD`` is set. Crossings that started functional complete with their
+       frames, and no frame follows until you clear ``LOAD``.
+   * - ``cfg_rst_n`` alone in mid-access
+     - An access that the compute side had taken completes with the held
+       address and data, and its answer is dropped. Any other captured
+       access is dropped. A request that you still hold when the reset ends
+       is captured and performed then, so a write can take effect twice.
+   * - ``CONTROL`` write completing while the compute side sees ``cfg_rst_n``
+     - ``LOAD`` stays 1, because the reset copy holds it.
+   * - access in the first cycle after ``cfg_rst_n`` ends
+     - Captured once the configuration side leaves reset and the compute side
+       has finished any access taken before the reset. The old access cannot
+       acknowledge it, so it is acknowledged with its own read data.
+
+North-edge pin order
+====================
+
+All hit and frame pins are on the north edge, on Metal4, at a pitch of 4.0 um
+and centred on the die's vertical centre line. Pin i (0 to 182) has its centre
+at ``x = W/2 + (i - 91) * 4.0 um``, where W is the die width. Within each
+group the pins follow the order given, west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - pins i
+     - signals
+   * - 0 to 32
+     - ``hit_valid[0]``, ``hit_data[0]`` to ``hit_data[31]``
+   * - 33 to 65
+     - ``hit_valid[1]``, ``hit_data[32]`` to ``hit_data[63]``
+   * - 66
+     - ``hit_crossing_start``
+   * - 67
+     - ``frame_valid``
+   * - 68
+     - ``frame_start``
+   * - 69 to 116
+     - ``frame_data[0]`` to ``frame_data[47]``
+   * - 117 to 149
+     - ``hit_valid[2]``, ``hit_data[64]`` to ``hit_data[95]``
+   * - 150 to 182
+     - ``hit_valid[3]``, ``hit_data[96]`` to ``hit_data[127]``
+
+The south edge holds the ``cfg_*`` ports, ``clk``, ``rst_n``, ``cfg_clk``,
+``cfg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``. Their
+order there is free and is set by the flow. No pin is on the east or west
+edge.

@@ -1,0 +1,56 @@
+# Delayed-jet timing combiner: sign-off configuration
+
+include = "signoff/djc_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/djc_top/1_synth.v"
+odb = "build/djc_top/6_final.odb"
+gds = "build/djc_top/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "load"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan and the chains are stitched after global placement; scan_en and test_mode are 0 in functional use"
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses every reset synchronizer, so in shift mode the tester drives both resets straight to the flip-flops and holds them static"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func", "load"]
+reason = "asynchronous resets, each released through djc_reset_sync in both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_port.request", "regs.done"]
+reason = "register port handshake: the request flag crosses to clk and the done flag back to cfg_clk, each through djc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_port.hold_we", "cfg_port.hold_addr", "cfg_port.hold_wdata", "regs.done_rdata"]
+reason = "holding registers stay stable while the request or done flag is high; the compute side copies them under the synchronized request and cfg_rdata loads the read data under the synchronized done"
