@@ -14,8 +14,8 @@ loads the tables through a register port on its own clock.
 The reference model (``model/``) defines every bit. Where the model and this
 document disagree, one of them is wrong and must be fixed.
 
-``NUM_CONES`` is fixed when the block is built, and you can read it in the
-``INFO`` register.
+``NUM_CONES`` is fixed when the block is built. It is 8 in this design, and
+you can read it in the ``INFO`` register.
 
 Ports
 =====
@@ -131,8 +131,9 @@ Ports
      - ``clk`` or ``cfg_clk``
      - scan chain outputs, tied low in the RTL until the chains are stitched
 
-The clock frequencies and the port timing budgets are given under Clocks and
-modes and under Timing budgets in the specification (``doc/spec.rst``).
+The clock frequencies and the port timing budgets are given under "Clocks and
+modes" and "Timing budgets" in the document "Delayed-jet timing combiner:
+specification".
 
 Hit input
 =========
@@ -266,11 +267,13 @@ than as the difference of two means, because the table's error in a mean of
 
 The arithmetic gives these bounds, which the model's unit tests check:
 
-* m is never below ``floor(S1 / E)``, and v is never below
-  ``min(1023, floor(D / E^2))``.
+* ``m_raw`` is never below ``floor(S1 / E)``, and ``v_raw`` is never below
+  ``floor(D / E^2)``.
+* With ``a = floor(S1 / E)``, ``m_raw`` is at most ``a + floor(8 * a / 1000)
+  + 1``. With ``b = floor(D / E^2)``, ``v_raw`` is at most
+  ``b + floor(16 * b / 1000) + 1``. Below saturation the largest excess is
+  2 LSB for m and 16 LSB for v.
 * A single hit with E below 256 gives m equal to its own t exactly, and v = 0.
-* Above the exact floor, the error is at most about 0.8% of m and 1.6% of v,
-  plus one LSB.
 
 Thresholds
 ----------
@@ -395,22 +398,28 @@ of an aligned crossing, and the crossing count starts at 0. From then on the
 phase advances every cycle. ``STATUS.ALIGNED`` shows the state.
 
 A crossing is functional when, in its phase-0 cycle, the counter is aligned
-and ``CONTROL.LOAD`` is 0, and when it is not cut by a realignment. Only hits
-of functional crossings are accepted. A crossing that started functional
-completes, and its frame is sent whole, even when load mode is entered
-during it.
+or aligns, ``CONTROL.LOAD`` is 0, and the crossing is not cut by a
+realignment. The crossing control sees ``LOAD`` two compute cycles after the
+register changes, which you cannot observe at the register port. Only hits of
+functional crossings are accepted, and only functional crossings send frames.
+A crossing that started functional completes, and its frame is sent whole,
+even when load mode is entered during it.
 
 While the counter is aligned, the markers are checked in every mode:
 
-* A marker in phase 1 or 2 (stray) sets ``STATUS.MARKER_ERROR`` and changes
-  nothing else.
-* A phase 0 without a marker (missing) sets ``STATUS.MARKER_ERROR`` and
-  changes nothing else.
-* When stray markers arrive in the same phase q on two crossings in a row
-  (three cycles apart), the second one realigns the counter. Its cycle becomes
-  phase 0 of a new crossing, the crossing count restarts at 0 and
-  ``STATUS.REALIGNED`` is set. The crossing that was in progress is cut and
-  sends no frame. The crossing before it was complete and sends its frame.
+* A marker in phase 1 or 2 (stray) sets ``STATUS.MARKER_ERROR``.
+* A phase 0 without a marker (missing) sets ``STATUS.MARKER_ERROR``.
+* A stray marker realigns the counter when the latest earlier stray marker
+  came exactly three cycles before it, so both fell in the same phase of two
+  crossings in a row. The realigning marker's cycle becomes phase 0 of a new
+  crossing, the crossing count restarts at 0, and both ``STATUS.REALIGNED``
+  and ``STATUS.MARKER_ERROR`` are set. The crossing that was in progress is
+  cut and sends no frame. The crossing before it was complete and sends its
+  frame.
+
+Apart from that, a stray or missing marker changes nothing. Stray markers in
+different phases never realign the counter, and an alignment or realignment
+forgets every earlier stray marker.
 
 A lasting slip (markers one cycle late from crossing K on) therefore gives
 one missing and one stray marker in each of two crossings, then a
@@ -450,10 +459,13 @@ Load mode for the host
 A lane SRAM serves either the hits or the register port, and no crossing in
 flight may see a table or setting change. The accesses that change them
 therefore wait until no functional crossing is left in the pipeline.
-``STATUS.LOAD_ACTIVE`` is 1 when ``CONTROL.LOAD`` is 1 and at least
-24 compute cycles have passed since the phase 0 of the last functional
-crossing. After a reset no functional crossing is in the pipeline, so
-``LOAD_ACTIVE`` follows ``LOAD`` at once.
+``STATUS.LOAD_ACTIVE`` rises in cycle c + 25, where c is the cycle of the last
+hit word of the last functional crossing, as under `Frame timing and
+latency`_. It never rises earlier than the third cycle after ``LOAD`` is set.
+While the counter is aligned, every crossing is functional until ``LOAD``
+takes effect, so ``LOAD_ACTIVE`` follows ``LOAD`` by 25 to 27 compute cycles.
+It falls one cycle after ``LOAD`` is cleared. After ``rst_n`` both are 1 at
+once.
 
 The accesses that only load mode accepts are lane-table reads and writes, and
 writes to ``THRESHOLD``, ``QUALITY_REJECT`` and ``PILEUP_SHIFT``. They are
@@ -461,7 +473,7 @@ handled as follows:
 
 * While ``LOAD_ACTIVE`` is 1 they are performed.
 * While ``LOAD`` is 1 and ``LOAD_ACTIVE`` is still 0, they wait. The wait
-  ends at most 24 compute cycles after ``LOAD`` was set, so you need not poll
+  ends at most 27 compute cycles after ``LOAD`` was set, so you need not poll
   ``LOAD_ACTIVE`` before the first table access.
 * While ``LOAD`` is 0 they are acknowledged without effect, a read returns 0,
   and ``STATUS.REJECTED_ACCESS`` is set.
@@ -490,10 +502,13 @@ a time::
 
 1. You raise ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
    stable, and hold them until you see ``cfg_ack``.
-2. The block raises ``cfg_ack`` when the access is done. For a read,
-   ``cfg_rdata`` holds the data while ``cfg_ack`` is high.
+2. The block raises ``cfg_ack`` at a ``cfg_clk`` edge when the access is
+   done. For a read, ``cfg_rdata`` holds the data while ``cfg_ack`` is high.
+   For a write, and for an access refused outside load mode, ``cfg_rdata``
+   stays 0.
 3. You lower ``cfg_req``.
-4. The block lowers ``cfg_ack``, and ``cfg_rdata`` returns to 0.
+4. At the first ``cfg_clk`` edge that samples ``cfg_req`` low, the block
+   lowers ``cfg_ack``, and ``cfg_rdata`` returns to 0.
 5. You may raise ``cfg_req`` again.
 
 The time from (1) to (2) is not fixed, because the request and the answer
@@ -501,7 +516,10 @@ each cross a two-flop synchronizer between ``cfg_clk`` and ``clk``, and an
 access that only load mode accepts may wait for ``LOAD_ACTIVE``. Your host
 must wait for ``cfg_ack`` rather than count cycles. A new request is captured
 only when the previous access has finished on both sides, so two accesses
-never overlap and never meet on one address.
+never overlap and never meet on one address. Outside a reset, ``cfg_ack``
+rises only while ``cfg_req`` is high and falls only after ``cfg_req`` has
+fallen. The resets, and what they do to an access in progress, are given under
+`Resets`_.
 
 Register map
 ------------
@@ -544,7 +562,8 @@ reads 0 and ignores writes, without an error.
      - ``INFO``
      - R
      -
-     - [3:0] ``NUM_CONES``, [12:8] latency (16)
+     - [3:0] ``NUM_CONES``, [12:8] latency (16), so 0x00001008 in this
+       design
    * - 0x0010 to 0x001F
      - ``THRESHOLD[0..15]``
      - RW, write in load mode only
@@ -565,23 +584,93 @@ Resets
 Each clock domain has its own reset, which asserts asynchronously and is
 released through a reset synchronizer on its own clock. Each domain also
 sees the other domain's reset, through a reset synchronizer followed by two
-plain flip-flops on the receiving clock, and uses that copy only
-synchronously. The receiving domain therefore acts on the other reset two or
-three of its own clock edges after the reset is asserted, and stops four or
-five edges after it is released. With ``test_mode`` at 1 every reset
+plain flip-flops on its own clock, and uses that copy only synchronously.
+Counted in rising edges of the receiving clock, the copy falls at the second
+or third edge after the reset falls and rises at the fourth or fifth edge
+after the reset is released. Which of the two applies depends on where the
+reset edge falls against the clock, and is left open. Registers that the copy
+controls change one edge later. With ``test_mode`` at 1 every reset
 synchronizer passes the raw reset.
 
-``rst_n`` alone resets the compute domain. ``CONTROL`` returns to 0x1, every
-register returns to its reset value, the counter is not aligned, and the
-lane tables keep their content. Frames in flight are lost, and
-``frame_valid``, ``frame_start`` and ``frame_data`` are 0 while ``rst_n`` is
-low. While it sees the compute reset, the configuration side clears its
-pending access and ``cfg_ack`` and captures no request.
+Compute reset
+-------------
 
-``cfg_rst_n`` alone resets the configuration side (``cfg_ack``,
-``cfg_rdata`` and the pending access). The compute domain keeps running, and
-its copy of ``cfg_rst_n`` holds ``CONTROL.LOAD`` at 1 while it is low. The
-block is therefore in load mode after either reset.
+``rst_n`` alone resets the compute domain. In the table, edges are rising
+edges of ``cfg_clk`` counted from the named edge of ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - outcome
+   * - compute registers
+     - ``CONTROL`` returns to 0x1, every register returns to its reset value,
+       the counter is not aligned and ``LOAD_ACTIVE`` is 1. The lane tables
+       keep their content, apart from a write that the reset cuts.
+   * - frame outputs
+     - 0 at once when ``rst_n`` falls, and 0 until the first frame after you
+       clear ``LOAD``. A frame that was partly sent is cut.
+   * - hit ports
+     - The first ``clk`` edge that samples them is the third after ``rst_n``
+       rises, or the fourth when the rise is close to an edge. Hits and
+       markers before it are ignored.
+   * - ``cfg_ack``
+     - It can still rise at the first or second edge after ``rst_n`` falls
+       (or the third, where the copy falls late), for an access whose
+       compute-side work ended before ``rst_n`` fell, and then carries that
+       access's read data. From the third or fourth edge it is 0, even when
+       ``cfg_req`` is still high.
+   * - pending access, request flag
+     - Cleared at the third or fourth edge after ``rst_n`` falls. Nothing is
+       captured from then until the fifth or sixth edge after ``rst_n``
+       rises, when the compute domain has long been running.
+   * - a request that you hold
+     - Captured again after the reset, performed against the reset values
+       and acknowledged, whether or not it was performed before. A write can
+       therefore take effect twice. After a short ``rst_n`` the compute
+       domain can also perform it once before the configuration side has
+       withdrawn it, and that answer is dropped.
+   * - a lane-table write cut by the reset
+     - The entry can be left undefined. Because the write was not
+       acknowledged, you still hold it, and it is performed again after the
+       reset.
+
+Configuration reset
+-------------------
+
+``cfg_rst_n`` alone resets the configuration side. In the table, edges are
+rising edges of ``clk``, or of ``cfg_clk`` where stated, counted from the
+named edge of ``cfg_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - outcome
+   * - ``cfg_ack``, ``cfg_rdata``, pending access
+     - 0 at once when ``cfg_rst_n`` falls.
+   * - request flag
+     - Kept. An access that was captured before the reset is performed with
+       the held address and data, and its answer is dropped.
+   * - compute domain
+     - Keeps running. Crossings that started functional complete with their
+       frames, and no frame follows until you clear ``LOAD``.
+   * - ``CONTROL.LOAD``
+     - Set from the third or fourth edge after ``cfg_rst_n`` falls and held
+       at 1 while the compute side sees the reset. A ``CONTROL`` write
+       performed at the third edge after ``cfg_rst_n`` rises, or earlier,
+       leaves ``LOAD`` at 1, and one performed at the sixth edge or later
+       takes effect. At the fourth and fifth edges the outcome is left open.
+   * - a request that you hold
+     - Captured no earlier than the fifth ``cfg_clk`` edge after
+       ``cfg_rst_n`` rises, and only after the compute side has finished any
+       access handed over before the reset. It is then performed and
+       acknowledged with its own read data, so a write can take effect
+       twice.
+
+Either reset leaves the block in load mode.
 
 Where requests meet
 ===================
@@ -608,8 +697,11 @@ order would otherwise be open.
    * - write of 1 to a ``STATUS`` bit in the cycle of the event that sets it
      - The event wins, and the bit stays set.
    * - ``CONTROL.LOAD`` set in the middle of a crossing
-     - A crossing that started functional completes with its frame. The next
-       crossing is not functional and sends no frame.
+     - A crossing that started functional completes with its frame. The
+       crossing control sees ``LOAD`` two compute cycles late, so the
+       crossing after the write can still be functional. Seen from the
+       host, which crossing is the last functional one is open, because the
+       port's latency is not fixed.
    * - ``CONTROL.LOAD`` cleared in the middle of a crossing
      - The crossing in progress started in load mode and sends no frame. The
        counter drops its alignment, and the next marker begins the first
@@ -622,38 +714,45 @@ order would otherwise be open.
    * - single stray marker, single missing marker
      - ``MARKER_ERROR`` is set and nothing else changes.
    * - lasting marker slip
-     - Realignment after the second stray marker in the same phase, as under
+     - Realignment at the second stray marker in the same phase, as under
        `Crossing control`_. ``MARKER_ERROR`` and ``REALIGNED`` are both set.
    * - ``rst_n`` alone in mid-traffic
-     - As under `Resets`_. No frame is sent until you clear ``LOAD``, and a
-       frame that was partly sent is cut.
+     - As under `Compute reset`_. No frame is sent until you clear ``LOAD``,
+       and a frame that was partly sent is cut.
    * - ``rst_n`` alone in mid-access
-     - ``cfg_ack`` stays low, or falls, once the configuration side sees the
-       reset. An access whose compute-side work ended before ``rst_n`` fell
-       may still be acknowledged before then, with its own read data. A
-       request that you still hold is captured again after the reset and
-       performed then, whether or not it was performed before.
-   * - request held across a compute reset
-     - As in the row above. The access is performed at least once after the
-       reset, against the reset values (``LOAD`` = 1).
+     - As under `Compute reset`_. An access whose compute-side work ended
+       before ``rst_n`` fell may still be acknowledged in the first cycles of
+       the reset, with its own read data. A request that you still hold is
+       captured again after the reset and performed then.
+   * - ``rst_n`` while ``cfg_ack`` is high and you still hold the request
+     - ``cfg_ack`` falls at the third or fourth ``cfg_clk`` edge while
+       ``cfg_req`` is high. The request is captured again after the reset,
+       performed against the reset values and acknowledged again, so a read
+       returns the value after the reset and a write takes effect twice.
    * - access in the first cycle after ``rst_n`` ends
-     - Captured once the configuration side stops seeing the compute reset
-       (see `Resets`_), when the compute domain is already running. It is
-       performed and acknowledged normally.
+     - Captured once the configuration side stops seeing the compute reset,
+       when the compute domain is already running. It is performed and
+       acknowledged normally.
    * - hits in the cycles after ``rst_n`` ends
-     - Hits and markers before the compute domain leaves reset are ignored.
-       The block is in load mode, so no hit gives a frame until you clear
-       ``LOAD``.
+     - Ignored until the first ``clk`` edge that samples the hit ports, as
+       under `Compute reset`_. The block is in load mode, so no hit gives a
+       frame until you clear ``LOAD``.
    * - ``cfg_rst_n`` alone in mid-traffic
      - ``LOAD`` is set. Crossings that started functional complete with their
        frames, and no frame follows until you clear ``LOAD``.
    * - ``cfg_rst_n`` alone in mid-access
-     - An access that the compute side had taken completes with the held
-       address and data, and its answer is dropped. Any other captured
-       access is dropped. A request that you still hold when the reset ends
-       is captured and performed then, so a write can take effect twice.
-   * - ``CONTROL`` write completing while the compute side sees ``cfg_rst_n``
-     - ``LOAD`` stays 1, because the reset copy holds it.
+     - Every access captured before the reset is performed with the held
+       address and data, and its answer is dropped. A request that you still
+       hold when the reset ends is captured and performed again, so a write
+       can take effect twice.
+   * - ``cfg_rst_n`` while ``cfg_ack`` is high and you still hold the
+       request
+     - ``cfg_ack`` and ``cfg_rdata`` are 0 at once. The request is captured
+       again after the reset and answered again.
+   * - ``CONTROL`` write completing while the compute side sees
+       ``cfg_rst_n``
+     - ``LOAD`` stays 1, because the reset copy holds it. The edges are
+       given under `Configuration reset`_.
    * - access in the first cycle after ``cfg_rst_n`` ends
      - Captured once the configuration side leaves reset and the compute side
        has finished any access taken before the reset. The old access cannot

@@ -14,25 +14,26 @@ bunch crossing.
 Every compute cycle the link block to the north delivers up to four hits,
 one on each lane. Each lane looks its hit up in its own mapping table (an
 SRAM), calibrates the hit time and forms the moments E, E*t and E*t*t. A
-crossbar sums the moments of all lanes into ``NUM_CONES`` cone accumulators
-over the three cycles of a crossing, while the region sum collects the ET of
-every accepted hit. At the end of the crossing the accumulators are copied
-into snapshot banks, the three most energetic cones are ranked, and a shared
+crossbar sums the moments of all lanes into eight cone accumulators over the
+three cycles of a crossing, while the region sum collects the ET of every
+accepted hit. At the end of the crossing the accumulators are copied into
+snapshot banks, the three most energetic cones are ranked, and a shared
 moment unit computes each one's mean time and time variance, applies the
 thresholds that the pileup index selects, and packs the frame word. One frame
 of three 48-bit words goes back to the link block for every crossing. A host
 loads the tables through a register port on a separate 40 MHz clock.
 
-Formats, rounding, registers and port behaviour are given in the interface
-specification (``doc/interface.rst``) and are not repeated here.
+Formats, rounding, registers and the behaviour at the ports are given in the
+document "Delayed-jet timing combiner: ports and registers" (the interface
+specification) and are not repeated here.
 
 Units
 =====
 
 Each module is in its own file under ``rtl/``. ``NUM_CONES`` is set in
-``rtl/djc_pkg.sv``. It is 12 until the first synthesis sets it to the value
-that comes nearest 33,000 cells, in the range 8 to 14. The floorplan, the
-ranking and the fanout plan hold for any value in that range.
+``rtl/djc_pkg.sv`` and is 8, the value that came nearest 33,000 cells at the
+first synthesis (see `Sizes and margins`_). The RTL is parameterized for 8 to
+14 cones, but the fanout plan below has been checked at 8 only.
 
 .. list-table::
    :header-rows: 1
@@ -45,45 +46,53 @@ ranking and the fanout plan hold for any value in that range.
    * - lane input stage
      - ``djc_lane``
      - 4
-     - input register, table SRAM, read register at the macro, time
-       calibration, mask and quality reject, cone id
+     - input register, table SRAM, read register beside the macro, time
+       calibration, mask and quality reject, cone id, the lane's copy of
+       ``LOAD_ACTIVE``
    * - weighting pipeline
      - ``djc_weight``
      - 4
-     - E, E*t and E*t*t over two stages
+     - E*t in W1, E*t*t formed as (E*t)*t in W2, one output copy for every
+       eight cones
    * - cone accumulator
      - ``djc_cone``
-     - ``NUM_CONES``
-     - cone-id match for each lane, 4-lane carry-save compression,
-       14, 22 and 30-bit accumulators, snapshot bank
+     - 8
+     - cone-id match for each lane, 4-lane carry-save compression, 14, 22
+       and 30-bit accumulators, snapshot bank with two compare copies of
+       the energy
    * - region sum and pileup
      - ``djc_region``
      - 1
-     - ET sum of accepted hits, pileup index, threshold-table read
+     - ET sum of accepted hits, pileup index, threshold select decode,
+       per-frame copy of the index and threshold word
    * - ranking
      - ``djc_rank``
      - 1
      - pairwise energy compares, top three, three selects into a 3-entry
-       hold register
+       hold register, one word a cycle to the moment unit
    * - moment unit
      - ``djc_moment``
      - 1
      - reciprocal table, Booth multipliers, mean and variance, saturation,
-       thresholds, frame packing, one cone per cycle
+       thresholds, frame packing and the output register, one cone per
+       cycle
    * - crossing control
      - ``djc_crossing``
      - 1
-     - phase counter, marker checks, alignment, per-crossing copies of the
-       mode and control fields, replicated phase and load selects
+     - marker register, phase counter, marker checks, alignment and
+       realignment, ``LOAD_ACTIVE``, per-crossing copies of the mode and
+       control fields, cone clear tree
    * - register port
      - ``djc_cfg_port``
      - 1
-     - four-phase handshake on ``cfg_clk``, holding registers, pending bit,
-       ``cfg_ack`` and ``cfg_rdata`` registers
+     - four-phase handshake on ``cfg_clk``, holding registers, request
+       flag, pending bit, ``cfg_ack`` and ``cfg_rdata`` registers, both reset
+       synchronizers on ``cfg_clk``
    * - register file
      - ``djc_regs``
      - 1
-     - control and status registers, threshold table, table access sequencing
+     - control and status registers, threshold table, access sequencing,
+       lane-table port, ``cfg_rst_n`` synchronizer on ``clk``
    * - wrappers
      - ``djc_sram_512x16``, ``djc_clock_gate``, ``djc_sync``,
        ``djc_reset_sync``
@@ -95,10 +104,10 @@ Pipeline and latency
 ====================
 
 The latency is 16 compute cycles, counted as the interface specification
-states. The requirement is at most 18 and the same for every crossing, so two
-stages are held in reserve for paths that fail at placement. A stage taken
-from the reserve changes the latency for every crossing at once, and the
-``LATENCY`` value in ``INFO`` with it.
+states under "Frame timing and latency". The requirement is at most 18 and
+the same for every crossing, so two stages are held in reserve for paths that
+fail at placement. A stage taken from the reserve changes the latency for
+every crossing at once, and the ``LATENCY`` value in ``INFO`` with it.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +118,7 @@ from the reserve changes the latency for every crossing at once, and the
      - work in the cycle before the register
    * - 1
      - IN
-     - hit ports registered at the north edge, no logic in front
+     - hit ports and marker registered at the north edge, no logic in front
    * - 2
      - SRAM
      - table address to the macro, which registers it
@@ -121,13 +130,14 @@ from the reserve changes the latency for every crossing at once, and the
      - offset add, clamp, accept, cone id
    * - 5
      - W1
-     - t*t and E*t
+     - E*t, and the region sum of the four lanes
    * - 6
      - W2
-     - E*t*t
+     - (E*t)*t, and the running region sum
    * - 7
      - XB
-     - broadcast to the cones, cone-id match, compression to a carry-save pair
+     - broadcast to the cones, cone-id match, compression to a carry-save
+       pair, pileup index
    * - 8
      - ACC
      - accumulate (phase 0 loads, phase 1 adds, phase 2 writes the snapshot)
@@ -139,29 +149,40 @@ from the reserve changes the latency for every crossing at once, and the
      - rank one-hots and three selects into the hold register
    * - 11
      - M1
-     - reciprocal lookup
-   * - 12 to 14
-     - M2 to M4
-     - multiplies, carry-propagate adds and the variance difference
+     - reciprocal lookup, Booth recoding of E and R, S1*S1 to a carry-save
+       pair, energy threshold
+   * - 12
+     - M2
+     - S2*E - S1*S1 and S1*R to carry-save pairs with their low 15 bits
+       resolved, leading-one position of E
+   * - 13
+     - M3
+     - carry-propagate adds of D and of the mean, mean shift and
+       saturation, Booth recoding of Q
+   * - 14
+     - M4
+     - D*Q to a carry-save pair with its low 30 bits resolved, delay
+       threshold
    * - 15
      - M5
-     - saturation, thresholds and packing
+     - variance add, shift by 2p, overflow
    * - 16
      - OUT
-     - frame word registered at the north edge, words 1 and 2 in the next
-       two cycles
+     - variance saturation and threshold, delayed-jet flag, packing, frame
+       word registered at the north edge, words 1 and 2 in the next two
+       cycles
 
-The stage boundaries were placed with minimum-area retiming in mind, as
-described in the reference document "Minimum-area retiming" (sections "The
-problem" and "When to use it"). With the period fixed, a boundary inside a
-unit can move to the cut with the fewest register bits that still meets the
-period, as long as the stage count stays at 16. The boundaries at IN, RD, ACC,
-SEL and OUT stay where they are, because ports, the macro, the accumulate
-loop and the hold register fix them. Note that the register count that method
-minimises would merge the kept replicas of the fanout plan, so those are
-never moved, and that moved registers need new reset values (section
-"Pitfalls"), which is one more reason for the datapath registers to have no
-reset.
+The first and last flags of each crossing, its functional flag and its count
+travel beside the words in register chains of their own in the crossing
+control. Stage boundaries inside a unit may be moved with minimum-area
+retiming, as described in the reference document "Minimum-area retiming"
+(sections "The problem" and "When to use it"), as long as the stage count
+stays at 16. The boundaries at IN, RD, ACC, SEL and OUT are fixed by the
+ports, the macro, the accumulate loop and the hold register. The register
+count that method minimises would merge the kept replicas of the fanout plan,
+so those are never moved, and moved registers would need new reset values
+(section "Pitfalls"), which is one more reason for the datapath registers to
+have no reset.
 
 Clocks and modes
 ================
@@ -221,12 +242,24 @@ Clock-domain crossings and resets
 
 Apart from the resets, the only traffic between the domains is the register
 port. The configuration side captures the address, write flag and data into
-holding registers, which have no reset, sets a pending bit and raises a
-request flag. The compute side performs the access, holds its read data and
-raises a done flag. On the ``cfg_clk`` edge where the returned done rises
-while the pending bit is set, ``cfg_rdata`` is loaded and ``cfg_ack`` is set.
-Both are ``cfg_clk`` registers, so the port's outputs are timed against
-``cfg_clk`` and keep their hold checks.
+holding registers, which have no reset, and sets a pending bit and a request
+flag. The compute side copies the holding registers under the synchronized
+request, performs the access, holds its read data and raises a done flag. On
+the ``cfg_clk`` edge where the returned done is seen while the pending bit is
+set, ``cfg_rdata`` is loaded and ``cfg_ack`` is set. Both are ``cfg_clk``
+registers, so the port's outputs are timed against ``cfg_clk`` and keep their
+hold checks.
+
+The request flag falls when the returned done is seen, or synchronously while
+the configuration side sees the compute domain in reset, and in no other
+case. ``cfg_rst_n`` clears the pending bit, ``cfg_ack`` and ``cfg_rdata`` but
+not the request flag. An access that was captured before ``cfg_rst_n`` is
+therefore always performed, and its answer is dropped because the pending bit
+is gone. A new access is captured only after the request flag has been low at
+three successive ``cfg_clk`` edges. After a compute reset withdraws the
+request, the compute side can still raise done for it until its synchronizer
+sees the fall, and the wait makes sure that such a late done either blocks
+the capture or has already gone.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +276,8 @@ Both are ``cfg_clk`` registers, so the port's outputs are timed against
    * - holding registers (write flag, address, data)
      - ``cfg_clk``
      - ``clk``
-     - stable while the request is high, read only after the synchronized
-       request
+     - stable while the request is high, copied only under the
+       synchronized request
    * - done flag
      - ``clk``
      - ``cfg_clk``
@@ -272,12 +305,18 @@ Both are ``cfg_clk`` registers, so the port's outputs are timed against
      - ``djc_reset_sync``, then two plain flip-flops, used only to hold
        ``CONTROL.LOAD`` at 1
 
-The multi-bit paths between the holding registers and their readers are
-bounded by a maximum delay and never cut. A reset is never used as an
-asynchronous reset in the other domain, because it would change ``cfg_ack``
-inside the host's setup window or set the load bit at an arbitrary point of a
-running compute cycle. The outcome of each reset alone is given under Resets
-in the interface specification.
+The paths from the holding registers, the request, done and read data
+registers and the reset ports into the other domain are bounded by a maximum
+delay of one ``clk`` period (8.316 ns) and never cut. A reset is never used
+as an asynchronous reset in the other domain, because it would change
+``cfg_ack`` inside the host's setup window or set the load bit at an
+arbitrary point of a running compute cycle. The outcome of each reset alone
+is given under "Resets" in the interface specification.
+
+The crossing control applies ``CONTROL.LOAD`` two cycles late, once every
+lane's copy of the load state has followed it, so that a crossing that
+starts functional gets all its table lookups. The host cannot see the delay,
+because the register port's latency is not fixed.
 
 Inside the compute domain, datapath registers have no reset wherever the
 outputs stay defined without one. This keeps the reset tree small at 120 MHz.
@@ -289,7 +328,8 @@ Clock gating
 ============
 
 Every gate is a ``djc_clock_gate`` (``sg13g2_slgcp_1``), whose test enable is
-``scan_en``, so it passes the clock in scan shift.
+``scan_en``, so it passes the clock in scan shift. The netlist holds 62 of
+them.
 
 .. list-table::
    :header-rows: 1
@@ -297,19 +337,27 @@ Every gate is a ``djc_clock_gate`` (``sg13g2_slgcp_1``), whose test enable is
 
    * - gated registers
      - enable
-   * - lane payload registers, each lane
-     - the incoming hit valid
+   * - lane payload at IN, SRAM, RD and CAL, each lane
+     - the valid flag entering the stage (at RD, a table read)
+   * - weighting payload at W1 and W2, each lane
+     - the accept flag entering the stage
    * - cone accumulator, each cone
-     - phase 0, or a hit for that cone
+     - phase 0 (the cone's last clear leaf), or a hit for that cone
    * - cone snapshot bank, each cone
-     - phase 2
-   * - threshold table
-     - a write to the table
-   * - moment unit stages
-     - a word of a sent frame entering the stage
+     - phase 2 at XB
+   * - rank hold register, region output copy
+     - the crossing's compares at R1, once per crossing
+   * - moment unit, M1 to OUT
+     - a word of a sent frame in the unit, or ``frame_valid``
+   * - register file access copy, lane-table port, read data
+     - the start of an access, a lane-table access, the end of an access
+   * - threshold table, each row
+     - a write to the row
 
 The lane valid and accept flags are never gated, so they clear in idle
-cycles. The SRAM read enable comes from the ungated valid.
+cycles. The SRAM read enable comes from the ungated valid. The moment unit's
+enable includes ``frame_valid`` so that the output register loads zeros after
+the last word.
 
 Memories
 ========
@@ -332,51 +380,78 @@ Fanout plan
 
 No register other than the reset synchronizers may drive more than 24 sinks
 after placement-based repair, where a sink is a cell input reached through
-buffers and inverters alone. Every broadcast that would exceed it is split in
-the RTL rather than left to the repairer. Each replica carries ``(* keep *)``
-and its own name so that synthesis does not merge it.
+buffers, inverters and delay cells alone. Every broadcast that would exceed
+it is split in the RTL rather than left to the repairer. The table gives the
+design as built at 8 cones.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 30 44
+   :widths: 24 32 44
 
    * - register
      - load without the plan
-     - replica or change
-   * - phase selects to the cones
+     - as built
+   * - cone clear
      - the phase-0 clear selects 66 accumulator bits in each cone
-     - a register tree from the phase counter, sized by the data selects,
-       with at least three kept leaves for each cone
+     - a register tree from the crossing's W1 flag, two kept trunks at W2
+       with 16 leaves each, and four kept leaves per cone at XB, each
+       clearing about 17 feedback bits (the fourth also enables the
+       accumulator clock gate)
+   * - region clear
+     - shared with the cone clear
+     - a kept register of its own
    * - lane cone id
      - a registered one-hot bit would gate all 54 moment bits of its cone
      - each lane sends its 4-bit id, one sink a bit in each cone, and each
        cone decodes its own match
+   * - t in W2
+     - every bit of t selects a row of all 18 bits of E*t
+     - t kept in two copies at W1, one for the low 8 bits of E*t and one
+       for the high 10
+   * - W2 outputs
+     - one copy per lane would reach every cone
+     - one kept copy for every eight cones, so one at 8 cones
+   * - energy snapshot
+     - every pairwise compare and the rank selects
+     - a main copy for the rank selects and two kept copies for the
+       compares, each serving the compares with cones of one parity
    * - hold-register entry select
-     - about 70 mux inputs
-     - three kept copies
-   * - S1 in the moment unit
-     - 22 for S1*S1 and 9 to 18 for S1*r on every bit
-     - two kept copies, one for each product
-   * - E and r*r in the moment unit
-     - 30 gates in S2*E and 44 in D*r*r
-     - both Booth-recoded, which also keeps every bit of S2 and D under 24
+     - about 70 mux inputs for each of three entries
+     - four kept data copies, each selecting 18 bits of the word, and one
+       control copy for valid, start and rank
    * - pileup index
      - a 16:1 mux tree gives bit 0 up to 256 selects
-     - kept as a 4-bit register and decoded by gates, so each bit reaches
-       at most 16 decoder inputs, and each decoder output (a gate) selects
-       its 32-bit row
+     - a registered 4-bit index at XB, decoded by gates in two 2-to-4
+       halves, so each index bit drives four gates, and each decoder output
+       (a gate) selects its 32-bit row
+   * - ``PILEUP_SHIFT``
+     - a 4-bit shift amount steering a 16-way window of the region sum
+     - the crossing's copy decoded into a registered one-hot (16 bits), each
+       bit driving five gates
    * - lane ``LOAD_ACTIVE`` copy
      - one bit would steer 48 SRAM input selects
      - one kept copy for each lane
    * - configuration write data
      - the threshold rows, the control registers and four SRAMs
-     - replicated by destination
-   * - energy snapshot
-     - every pairwise compare and the rank selects
-     - copied as needed for ``NUM_CONES``
+     - a register copy for the control registers and threshold rows, and a
+       lane-table port register (write flag, index, data) for the SRAMs
+   * - Booth selects in the moment unit
+     - each select of E, R and Q drives a row of 23 to 45 partial-product
+       bits
+     - every select registered in kept copies, E and R at M1 (two or three
+       copies each) and Q at M3 (three copies each), sized to stay within
+       the limit with the scan input
+   * - S1 in the moment unit
+     - S1*S1 and S1*R on every bit
+     - S1*S1 is formed in M1 from the hold register's word, so S1 is
+       registered once, for S1*R
 
-The register fanout script checks the placed and repaired database from the
-first placement on.
+Synthesis keeps the replicas through their ``(* keep *)`` attribute. A keep
+on a wire alone did not stop Yosys from merging equal registers, so the
+synthesis script also puts the attribute on every cell that drives a kept
+wire. The current synthesis report counts 889 kept registers. The register
+fanout script (``scripts/check_fanout.tcl``) checks the placed and repaired
+database, as listed under `Verification`_.
 
 Floorplan
 =========
@@ -386,8 +461,8 @@ The outline is a 2:1 rectangle whose long north edge faces the link block.
 * The four SRAMs sit at the north corners in pairs, lanes 0 and 1 at the
   north-west and lanes 2 and 3 at the north-east, with lanes 0 and 3 at the
   outer corners. Each macro is flush with the core edge, with its pin edge
-  facing south into the core. Each pair has a blocked gap between its macros
-  and a placement halo of about 20 um.
+  facing south into the core. Each pair has a 20 um blocked gap between its
+  macros and a placement halo of 20 um.
 * The hit and frame pins fill the north edge between the pairs, in the order
   and at the positions of the interface specification.
 * Each lane's input, read and weighting logic sits below its SRAM. The cones
@@ -397,7 +472,7 @@ The outline is a 2:1 rectangle whose long north edge faces the link block.
   the configuration-side logic behind them. ``clk`` enters the tree from the
   south.
 
-Signals route on Metal1 to Metal5. The SRAMs block Metal1 to Metal4 over
+Signals route no higher than Metal5. The SRAMs block Metal1 to Metal4 over
 their whole area, so the north pins lie only between the pairs, and no route
 from them has to cross a macro.
 
@@ -420,32 +495,32 @@ helps the read path and the macro input hold.
 Sizes and margins
 =================
 
-The outline is fixed from the first synthesized netlist with scan, and it
-becomes a limit at RTL freeze. Until then the figures below are estimates,
-derived from the cell count and the kit's cell areas. Whoever runs the first
-synthesis enters the measured figures, and the outline follows from the same
-formulas.
+The floorplan script derives the outline from the synthesized netlist with
+scan, by the formulas below, and the outline becomes a limit at RTL freeze.
+The estimates are the plan's, made before any synthesis. The measured column
+is read from the synthesis and floorplan reports of the current RTL at 8
+cones.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 42 20 16
+   :widths: 22 40 19 19
 
    * - quantity
      - formula
      - estimate
-     - first synthesis
+     - measured
    * - cells N
-     - from synthesis, with scan
+     - from synthesis
      - 33,000
-     - not yet run
+     - 34,657, four of them macros
    * - flip-flops F
      - from synthesis
      - about 6,000
-     - not yet run
+     - 5,214
    * - standard-cell area A_std
-     - F x 63.5 um2 + (N - F) x a, with a about 10 um2
+     - F x 63.5 um2 + (N - F) x a
      - about 650,000 um2
-     - not yet run
+     - 616,782 um2 (a = 9.7 um2)
    * - macro area A_mac
      - 4 x 236.8 x 191.34 um
      - 181,237 um2
@@ -453,31 +528,66 @@ formulas.
    * - core area A_core
      - (A_std + A_mac) / 0.53
      - about 1.57 mm2
-     - not yet run
+     - 1.50 mm2 after rounding to rows and sites (53.2%)
    * - core height h
      - solves (2h + 2m) x h = A_core, core margin m = 20 um
      - about 876 um
-     - not yet run
+     - 857.7 um
    * - die (outline)
-     - (2h + 4m) x (h + 2m), exactly 2:1
+     - (2h + 4m) x (h + 2m), height rounded up to 1.68 um, exactly 2:1
      - about 1,831 x 916 um
-     - not yet run
+     - 1,797.6 x 898.8 um
 
-The flip-flop area is that of ``sg13g2_sdfrbpq_1`` (63.5 um2), and the mean
-of the other cells (a) lies between ``sg13g2_nand2_1`` (7.3 um2) and
-``sg13g2_xor2_1`` (14.5 um2). SG13G2 has no full-adder cell, so the adders
-are built from XOR2 gates, which pulls the mean up. At 12 cones the units add
-up to 37,000 to 40,000 cells, and each cone with its share of the ranking
-accounts for about 2,000, so 33,000 cells is expected near 9 or 10 cones.
-Without a core margin the same area gives a 2:1 core of about 1,770 x 885 um.
+The flip-flop area is that of ``sg13g2_sdfrbpq_1`` (63.5 um2), which the
+floorplan script also counts for plain flip-flops, because scan replacement
+follows the floorplan. The mean a of the other cells lies between
+``sg13g2_nand2_1`` (7.3 um2) and ``sg13g2_xor2_1`` (14.5 um2). SG13G2 has no
+full-adder cell, so the adders are built from XOR2 gates, which pulls the
+mean up.
+
+``NUM_CONES`` was set at the first synthesis. The counts below come from the
+flow's synthesis script, with ``NUM_CONES`` in ``rtl/djc_pkg.sv`` swept from 8
+to 14, and like the table above they count the four macros among the cells.
+The counts at 9 to 11 cones were taken before a late change that added
+a few hundred flip-flops, so they are low by about that much.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``NUM_CONES``
+     - cells at the first synthesis
+     - against 33,000
+   * - 8
+     - 34,614
+     - +4.9%
+   * - 9
+     - 36,721
+     - +11.3%
+   * - 10
+     - 38,819
+     - +17.6%
+   * - 11
+     - 41,526
+     - +25.8%
+   * - 12
+     - 43,565
+     - +32.0%
+   * - 14
+     - 48,265
+     - +46.3%
+
+Each cone adds about 2,000 to 2,700 cells, against the plan's estimate of
+about 2,000 for a cone with its share of the ranking. Eight, the smallest
+count that the requirements accept, comes nearest 33,000 cells.
 
 The north edge sets a second lower bound on the die width. The 183 pins span
 182 x 4.0 = 728 um around the centre line. Each side also needs the core
 margin m, two macros of 236.8 um, the gap g between them and the 20 um halo,
 so the die must be at least 728 + 2 x (m + 473.6 + g + 20) um wide. With m and
-g at 20 um that is 1,795 um, which leaves 36 um at the estimated width. If
-the first synthesis gives a smaller die, this bound sets the width and the
-utilization falls below 53%.
+g at 20 um that is 1,795.2 um, which leaves 2.4 um at the measured width. If
+the cell area shrinks, this bound sets the width and the utilization falls
+below 53%.
 
 Timing budgets
 ==============
@@ -522,27 +632,39 @@ wire from the pin to a register at the north edge, but not for logic between
 them. The accumulate loop must close in one cycle, which is why the lanes
 arrive at ACC as a carry-save pair and the loop is one 3:2 level and a 30-bit
 carry-propagate adder. The crossbar broadcast spans about 700 um, so it has
-the whole XB stage. The moment-unit multipliers (up to 44 x 16 bits) are
-split over M2 to M4 and are checked at placement at the slow corner.
+the whole XB stage. The moment-unit products (up to 44 x 16 bits) are reduced
+to carry-save form in M1, M2 and M4 and resolved in the stage after, and are
+checked at placement at the slow corner.
 
 Scan and test
 =============
 
 The design has full scan with eight chains, stitched after global
-placement. No chain mixes clock domains, and no chain ends on the first stage
-of a synchronizer. ``test_mode`` bypasses every reset synchronizer, and every
-clock gate passes the clock while ``scan_en`` is high. The SRAMs are not
-scanned. Scan flip-flops and clock gates are in the netlist from the first
-placement, because they cost about 0.2 ns on each path and 11 to 13% of the
-area.
+placement. Chains 0 to 6 hold the ``clk`` flip-flops in vertical strips of
+equal count, and chain 7 holds the ``cfg_clk`` flip-flops. No chain mixes
+clock domains, and no chain ends on the first stage of a synchronizer.
+``test_mode`` bypasses every reset synchronizer, and every clock gate passes
+the clock while ``scan_en`` is high. The SRAMs are not scanned. Scan
+flip-flops and clock gates are in the netlist from the first placement,
+because they cost about 0.2 ns on each path and 11 to 13% of the area. In the
+current placed database chains 0 to 6 hold 731 or 732 flip-flops each and
+chain 7 holds 94, 5,214 in all.
 
 Verification
 ============
 
-The reference model in ``model/`` defines every bit. The testbench
-(``tb/djc_top_tb.sv``) replays vectors that the model generates, from
-``tests/cases/``, and compares every output in every cycle. Each run is
-selected by a plusarg.
+The reference model in ``model/`` defines every bit. Its unit tests
+(``model/test_djc_model.py``, 25 tests) check the table ends, the reciprocal
+never falling below 1/E, the exact single-hit results, the error bounds that
+the interface specification states, and the register and crossing rules.
+
+Testbench runs
+--------------
+
+The testbench (``tb/djc_top_tb.sv``) replays vectors that the model
+generates (``tests/cases/generate.py`` and its output in ``tests/cases/``).
+Each run is selected by a plusarg, and the ten runs together take under
+40 s.
 
 .. list-table::
    :header-rows: 1
@@ -551,39 +673,160 @@ selected by a plusarg.
    * - run
      - covers
    * - ``+test=workload``
-     - all four lanes valid in every cycle, and the figures
-       ``hits_per_cycle``, ``frames_per_crossing``, ``latency_cycles`` and
-       ``latency_spread_cycles``
+     - all four lanes valid in every cycle for at least 300 crossings, and
+       the figures ``hits_per_cycle``, ``frames_per_crossing``,
+       ``latency_cycles`` and ``latency_spread_cycles``
    * - ``+test=sparse``
-     - single hits between idle cycles on every lane, sparse traffic, masks
-       and quality reject
+     - hits ahead of the first marker, single hits between idle crossings on
+       every lane, masked entries, rejected quality bits, sparse traffic
    * - ``+test=ties``
-     - equal energies, empty cones, no hits, cone ids at or above
-       ``NUM_CONES``
+     - no hits, ties of two to four cones, empty cones ranked by id, cone
+       ids at or above ``NUM_CONES``, zero-energy hits
    * - ``+test=saturation``
-     - saturation of m and v, E above 256, the largest sums
+     - the largest sums, saturation of m and v, E above 256, times near the
+       clamps, cones chosen to reach the partial products of D*Q
    * - ``+test=thresholds``
-     - every threshold entry and ``PILEUP_SHIFT`` value, each pass bit
+     - every threshold entry at every ``PILEUP_SHIFT`` value, each pass bit
    * - ``+test=markers``
-     - a single stray marker, a missing marker, a lasting slip and the
-       realignment
+     - stray markers in phases 1 and 2, a missing marker, strays in
+       different phases that must not realign, lasting slips by one and two
+       cycles, a slip back
    * - ``+test=load_mode``
-     - load mode entry and exit under full traffic, table write and
-       read-back, load-only writes refused in functional mode
+     - a load-only write refused under traffic, load mode entry and exit
+       under full traffic, table writes and read-back, back-to-back entry
+       and exit
    * - ``+test=compute_reset``
-     - ``rst_n`` alone in mid-traffic and in mid-access, and an access in the
-       first cycle after it ends
+     - ``rst_n`` alone in mid-traffic, during a frame and with ``cfg_ack``
+       high, writes and reads held through a reset, a short pulse, a
+       request raised as the reset ends, an access in the first cycle after
+       it
    * - ``+test=config_reset``
-     - ``cfg_rst_n`` alone in mid-traffic and in mid-access, and an access in
-       the first cycle after it ends
+     - ``cfg_rst_n`` alone in mid-traffic and at each point of the
+       handshake, a load-only write waiting for ``LOAD_ACTIVE``, a
+       lane-table read handed over just before the reset, an access in the
+       first cycle after it
    * - ``+test=random``
-     - random tables, settings and traffic
+     - random tables, settings and traffic, reloaded twice
 
-The limits hold ``hits_per_cycle`` at 4.0 or more, ``frames_per_crossing``
-at exactly 1.0, ``latency_cycles`` at 18 or less and
-``latency_spread_cycles`` at 0.
+Every run makes these checks:
 
-Besides sign-off, the project's own scripts check the register fanout, the
-utilization and floorplan rules, the north-edge pin order, scan shift through
-every chain, a four-state simulation in which no control output is unknown
-after reset, and the electromigration limits on the grid currents.
+* The frame outputs are compared with the model's expectation in every
+  ``clk`` cycle, and the register port outputs are checked in every
+  ``cfg_clk`` cycle as below. Around a change of ``LOAD`` the model cannot
+  know in which crossing the change lands, so there a frame may be present
+  or absent, but the switch must happen once and in the right direction.
+* Read data are compared with the model. Where the order of two events is
+  open, either of the two stated values is accepted.
+* The handshake is checked in every ``cfg_clk`` cycle. ``cfg_rdata`` is 0
+  while ``cfg_ack`` is low and does not change while it is high, and
+  ``cfg_ack`` never rises without a request, never falls while ``cfg_req``
+  is high (except within three edges of a reset), is low during
+  ``cfg_rst_n`` and is low from the fourth ``cfg_clk`` cycle of a compute
+  reset.
+* Each output changes only at a rising edge of its own clock, or when its
+  own domain's reset is asserted.
+* The frame outputs are 0 at once when ``rst_n`` falls, and ``cfg_ack`` and
+  ``cfg_rdata`` are 0 at once when ``cfg_rst_n`` falls.
+
+``compute_reset`` also fails unless it has asserted ``rst_n`` away from both
+clocks' edges once during a frame and once with ``cfg_ack`` high. The limits
+hold ``hits_per_cycle`` at 4.0 or more, ``frames_per_crossing`` at exactly
+1.0, ``latency_cycles`` at 18 or less and ``latency_spread_cycles`` at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result on the current RTL
+   * - ``signoff run signoff/djc_top.toml --only lock,design,bench``
+     - every run passes, ``hits_per_cycle`` 4.0, ``frames_per_crossing``
+       1.0, ``latency_cycles`` 16, ``latency_spread_cycles`` 0
+   * - ``signoff run signoff/djc_top.toml --only mutants,coverage``
+     - 29 of 30 mutants caught over all modules and 19 of 20 in control
+       logic, 99.7% of lines and 98.9% of branches covered
+   * - the same with ``--seed 2``
+     - 28 of 30 caught over all modules (two set aside by rule and
+       redrawn) and 19 of 20 in control logic
+
+Project scripts
+---------------
+
+The project's own scripts cover what ``signoff`` does not measure. Each fails
+on a missing tool, file or report section, and each was seen to fail on a
+damaged input (``tests/faults/`` holds the damaging scripts for the two
+database checks). ``make checks`` runs all four. All but ``fourstate.sh``,
+which simulates the RTL, read the placed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - script
+     - covers
+     - result on the current placed database
+   * - ``scripts/check_fanout.tcl``
+     - sinks of every register output through buffers, inverters and delay
+       cells, against the limit of 24, with the reset synchronizers listed
+       apart
+     - pass, worst 23 sinks
+   * - ``scripts/check_floorplan.tcl``
+     - utilization setting and value at the floorplan, 2:1 outline, macro
+       orientation, corners and order, keep-outs and cells inside them,
+       north-edge pin order and positions, pin sides, top routing layer,
+       every flip-flop a scan flip-flop, eight chains of one domain each,
+       chain ends, flip-flops off the chains
+     - pass
+   * - ``scripts/fourstate.sh``
+     - an Icarus simulation of the RTL with the kit's SRAM and clock gate
+       models from an all-unknown start, with table loading, traffic, a
+       stray marker and a pulse of each reset, in which no control output
+       (``frame_valid``, ``frame_start``, ``cfg_ack``, ``scan_out``) is
+       unknown after reset and no data output is unknown while valid
+     - pass
+   * - ``scripts/scan_shift/run.sh``
+     - the placed netlist simulated in Verilator, a pattern shifted through
+       all eight chains at 20 MHz, each chain's measured length compared
+       with the database, no inversion and one clock per chain
+     - pass, 8 chains, 5,214 flip-flops
+
+The electromigration check of the grid currents is not written yet. The
+design is one flat level, so no flat timing script across a hierarchy is
+needed.
+
+Weaknesses and open points
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - item
+     - status
+   * - mutant 12 of seed 1: ``cfg_port.done_sync.first_stage`` never
+       reset
+     - After ``cfg_rst_n`` the stale first stage acknowledges the next
+       access one ``cfg_clk`` cycle earlier, with the same data. The
+       specification leaves the time from request to acknowledge open, so
+       no test can catch it.
+   * - mutant 105 of seed 1: ``regs.config_reset_sync.first_stage`` stuck
+       at 1
+     - The compute side's copy of ``cfg_rst_n`` releases one ``clk`` edge
+       early. Only a ``CONTROL`` write captured just before a ``cfg_rst_n``
+       pulse shorter than one ``clk`` period, and performed on the fourth
+       ``clk`` edge after the release, shows it, and the specification
+       leaves the outcome at that edge open.
+   * - seed 2 survivor: ``crossing.last_phase`` never reset
+     - not yet analysed
+   * - seed 2 survivor: ``g_lane[1].lane_input.cal_accept`` never reset
+     - not yet analysed
+   * - lines not covered
+     - The branch of the register file that marks a request withdrawn
+       before its answer is never reached, and neither is the
+       ``test_mode`` bypass of the reset synchronizer.
+   * - not yet run
+     - The full sign-off run on a routed database: timing of the ``cfg_*``
+       ports and every other path in all modes and corners, the crossings
+       check, the netlist structure check, gate-level simulation,
+       equivalence, electrical checks including fanout, IR drop, DRC and
+       LVS.
