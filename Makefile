@@ -1,0 +1,140 @@
+# Delayed-jet timing combiner
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+DESIGN := djc_top
+export BUILD_DIR := build/$(DESIGN)
+LOG_DIR := $(BUILD_DIR)/logs
+
+# Flow settings that change results
+export THREADS ?= 8
+export REMOVE_ABC_BUFFERS ?= 1
+
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+STAMP := tclsh flow/stamp.tcl
+SETUP := flow/setup.tcl constraints/func.sdc
+
+.PHONY: all synth floorplan scan pdn place repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early clean FORCE
+
+all: report
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_1_floorplan.odb
+scan: $(BUILD_DIR)/2_2_scan.odb
+pdn: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_1_place_gp.odb
+repair: $(BUILD_DIR)/3_place.odb
+report: $(BUILD_DIR)/reports/3_place_timing.txt
+
+$(LOG_DIR):
+	mkdir -p $@ $(BUILD_DIR)/reports
+
+# Synthesis
+$(BUILD_DIR)/1_synth.stamp: FORCE | $(LOG_DIR)
+	@$(STAMP) $@ design.json $(RTL_FILES) flow/setup.tcl flow/synth.tcl
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
+	yosys -c flow/synth.tcl 2>&1 | tee $(LOG_DIR)/1_synth.log
+
+# Floorplan
+$(BUILD_DIR)/2_1_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/floorplan.tcl -- THREADS=$(THREADS) REMOVE_ABC_BUFFERS=$(REMOVE_ABC_BUFFERS)
+
+$(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/2_1_floorplan.stamp
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_1_floorplan.log
+
+# Scan replacement
+$(BUILD_DIR)/2_2_scan.stamp: $(BUILD_DIR)/2_1_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/scan.tcl -- THREADS=$(THREADS)
+
+$(BUILD_DIR)/2_2_scan.odb: $(BUILD_DIR)/2_2_scan.stamp
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOG_DIR)/2_2_scan.log
+
+# Power grid
+$(BUILD_DIR)/2_floorplan.stamp: $(BUILD_DIR)/2_2_scan.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/pdn.tcl -- THREADS=$(THREADS)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/2_3_pdn.log
+
+# Global placement and scan stitching
+$(BUILD_DIR)/3_1_place_gp.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/place.tcl flow/stitch.tcl -- THREADS=$(THREADS)
+
+$(BUILD_DIR)/3_1_place_gp.odb: $(BUILD_DIR)/3_1_place_gp.stamp
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_1_place_gp.log
+
+# Repair and detailed placement
+$(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/3_1_place_gp.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/repair.tcl -- THREADS=$(THREADS)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOG_DIR)/3_2_repair.log
+
+# Placement reports
+$(BUILD_DIR)/3_report.stamp: $(BUILD_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/report.tcl -- THREADS=$(THREADS)
+
+$(BUILD_DIR)/reports/3_place_timing.txt: $(BUILD_DIR)/3_report.stamp
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOG_DIR)/3_3_report.log
+
+# Sign-off checks on the placed design
+early: $(BUILD_DIR)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $<
+
+lock:
+	signoff run signoff/$(DESIGN).toml --only lock,design --out build/signoff_lock
+
+# Project checks on the placed design
+checks: check-floorplan check-fanout scan-shift fourstate
+
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+check-fanout: $(BUILD_DIR)/3_place.odb
+	$(OPENROAD) scripts/check_fanout.tcl
+
+scan-shift: $(BUILD_DIR)/3_place.odb
+	scripts/scan_shift/run.sh $<
+
+fourstate:
+	scripts/fourstate.sh
+
+# Continuous integration
+# Every step runs even after an earlier one failed, and the last line counts
+# them in the form that CI reads.
+CI_STEPS := ci-model ci-vectors ci-signoff ci-flow ci-early check-floorplan check-fanout scan-shift fourstate
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m unittest discover -s model -v
+
+ci-vectors:
+	python3 tests/cases/generate.py --check
+
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+
+ci-flow: $(BUILD_DIR)/reports/3_place_timing.txt
+
+ci-early: early
+
+include flow/backend.mk
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
