@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAMP := tclsh flow/stamp.tcl
 SETUP := flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn place repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early clean FORCE
+.PHONY: all synth floorplan scan pdn place repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources clean FORCE
 
 all: report
 
@@ -81,6 +81,15 @@ $(BUILD_DIR)/3_report.stamp: $(BUILD_DIR)/3_place.odb FORCE
 
 $(BUILD_DIR)/reports/3_place_timing.txt: $(BUILD_DIR)/3_report.stamp
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOG_DIR)/3_3_report.log
+
+# Supply feed points for the IR-drop analysis
+# signoff/djc_top.power.toml is generated from the floorplan by this rule and
+# committed; sign-off's rebuilt check holds it to the current floorplan.
+$(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/2_floorplan.odb scripts/power_sources.tcl
+	DATABASE=$< OUTPUT=$@ $(OPENROAD) scripts/power_sources.tcl
+
+power-sources: $(BUILD_DIR)/power_sources.toml
+	cp $< signoff/$(DESIGN).power.toml
 
 # Sign-off checks on the placed design
 early: $(BUILD_DIR)/3_place.odb

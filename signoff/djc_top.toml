@@ -1,6 +1,6 @@
 # Delayed-jet timing combiner: sign-off configuration
 
-include = "signoff/djc_top.limits.toml"
+include = ["signoff/djc_top.limits.toml", "signoff/djc_top.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -54,3 +54,8 @@ reason = "register port handshake: the request flag crosses to clk and the done 
 scheme = "qualified"
 from = ["cfg_port.hold_we", "cfg_port.hold_addr", "cfg_port.hold_wdata", "regs.done_rdata"]
 reason = "holding registers stay stable while the request or done flag is high; the compute side copies them under the synchronized request and cfg_rdata loads the read data under the synchronized done"
+
+# Views rebuilt by the flow
+[[rebuilt]]
+committed = "signoff/djc_top.power.toml"
+built = "build/djc_top/power_sources.toml"
