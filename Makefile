@@ -42,7 +42,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
 
 # Floorplan
 $(BUILD_DIR)/2_1_floorplan.stamp: $(BUILD_DIR)/1_synth.v FORCE
-	@$(STAMP) $@ $< $(SETUP) flow/floorplan.tcl -- THREADS=$(THREADS) REMOVE_ABC_BUFFERS=$(REMOVE_ABC_BUFFERS)
+	@$(STAMP) $@ $< $(SETUP) flow/floorplan.tcl scripts/north_pin_order.tcl -- THREADS=$(THREADS) REMOVE_ABC_BUFFERS=$(REMOVE_ABC_BUFFERS)
 
 $(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/2_1_floorplan.stamp
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_1_floorplan.log
