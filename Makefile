@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAMP := tclsh flow/stamp.tcl
 SETUP := flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn place repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources clean FORCE
+.PHONY: all synth floorplan scan pdn place repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources pin-order clean FORCE
 
 all: report
 
@@ -90,6 +90,13 @@ $(BUILD_DIR)/power_sources.toml: $(BUILD_DIR)/2_floorplan.odb scripts/power_sour
 
 power-sources: $(BUILD_DIR)/power_sources.toml
 	cp $< signoff/$(DESIGN).power.toml
+
+# North-edge pin order file for the hand-off, read from the final layout
+$(BUILD_DIR)/views/$(DESIGN)_north_pins.csv: $(BUILD_DIR)/6_final.odb scripts/pin_order_file.tcl scripts/north_pin_order.tcl
+	@mkdir -p $(dir $@)
+	DATABASE=$< OUTPUT=$@ $(OPENROAD) scripts/pin_order_file.tcl
+
+pin-order: $(BUILD_DIR)/views/$(DESIGN)_north_pins.csv
 
 # Sign-off checks on the placed design
 early: $(BUILD_DIR)/3_place.odb

@@ -59,3 +59,32 @@ reason = "holding registers stay stable while the request or done flag is high; 
 [[rebuilt]]
 committed = "signoff/djc_top.power.toml"
 built = "build/djc_top/power_sources.toml"
+
+# The project's own checks, each seen to fail on a damaged database
+[[fault]]
+name = "merged_replicas"
+build = "openroad -exit -no_init tests/faults/merge_replicas.tcl"
+command = "openroad -exit -no_init scripts/check_fanout.tcl"
+says = "drive more than 24 sinks"
+needs = ["build/djc_top/3_place.odb"]
+
+[[fault]]
+name = "north_pins_swapped"
+build = "openroad -exit -no_init tests/faults/swap_north_pins.tcl"
+command = "openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "rules broken: pins"
+needs = ["build/djc_top/2_floorplan.odb", "build/djc_top/3_place.odb"]
+
+[[fault]]
+name = "macro_turned"
+build = "openroad -exit -no_init tests/faults/rotate_macro.tcl"
+command = "openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "rules broken: lane 0 macro"
+needs = ["build/djc_top/2_floorplan.odb", "build/djc_top/3_place.odb"]
+
+[[fault]]
+name = "pin_order_file"
+build = "DATABASE=build/djc_top/6_final.odb openroad -exit -no_init tests/faults/swap_north_pins.tcl"
+command = "DATABASE=build/djc_top/6_final.odb OUTPUT=build/djc_top/views/djc_top_north_pins.csv openroad -exit -no_init scripts/pin_order_file.tcl"
+says = "pins differ from the specified order"
+needs = ["build/djc_top/6_final.odb"]
