@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAMP := tclsh flow/stamp.tcl
 SETUP := flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn place repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources pin-order clean FORCE
+.PHONY: all synth floorplan scan pdn place repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources pin-order signoff final-checks scan-shift-final check-em clean FORCE
 
 all: report
 
@@ -119,6 +119,31 @@ scan-shift: $(BUILD_DIR)/3_place.odb
 
 fourstate:
 	scripts/fourstate.sh
+
+# Full sign-off from a clean checkout
+# Builds every stage to GDS and the hand-off views, runs the sign-off command
+# on the final database, then the project's own checks on the final layout.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+signoff: gds views pin-order $(BUILD_DIR)/power_sources.toml
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	$(MAKE) final-checks
+
+final-checks:
+	@passed=0; failed=0; \
+	for step in check-floorplan check-fanout scan-shift-final fourstate check-em; do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "final checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+scan-shift-final: $(BUILD_DIR)/6_final.odb
+	scripts/scan_shift/run.sh $<
+
+check-em: $(BUILD_DIR)/6_final.odb
+	DATABASE=$< CURRENT_DIR=$(SIGNOFF_OUT)/ir $(OPENROAD) scripts/check_em.tcl
 
 # Continuous integration
 # Every step runs even after an earlier one failed, and the last line counts
