@@ -9,9 +9,11 @@ documents "Delayed-jet timing combiner: specification" and "Delayed-jet
 timing combiner: ports and registers", in the form in which it was built.
 
 The bench runs named below are those of ``tb/djc_top_tb.sv``, and every one
-of them passes on the current RTL. The project's scripts pass on the current
-placed database. Nothing has yet been signed off on a routed database, so the
-sign-off checks named below are marked as not yet run.
+of them passes on the current RTL at 9 cones. The project's scripts pass on
+the current placed database. Sign-off has run only its timing and electrical
+checks on the first routed database (run r1), and nothing has been signed off
+on a final layout, so the other sign-off checks named below are marked as not
+yet run.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +41,9 @@ sign-off checks named below are marked as not yet run.
      - ``cfg_rdata`` and ``cfg_ack`` are ``cfg_clk`` registers, loaded on the
        edge where the returned done is seen.
      - bench runs ``load_mode``, ``random`` and ``config_reset`` (read-back),
-       and the output-timing check of every run. Sign-off timing of the
-       ``cfg_*`` ports in ``func`` and ``load`` is not yet run.
+       and the output-timing check of every run. Sign-off timing of run r1
+       met setup and hold in ``func`` and ``load`` at every corner, and is
+       not yet run on the final layout.
    * - R3
      - ``cfg_ack`` followed the returned done. With ``rst_n`` asserted just
        after done rose, a read completed while the compute domain was in
@@ -65,7 +68,7 @@ sign-off checks named below are marked as not yet run.
        registered once. E and the table's R and Q (r and r*r) are
        Booth-recoded, with every select registered in kept copies.
      - ``scripts/check_fanout.tcl`` on the placed, repaired database. The
-       sign-off fanout check on the routed design is not yet run.
+       sign-off fanout check on the final layout is not yet run.
    * - R5
      - Mode and control fields applied to each hit split a crossing. A switch
        to load mode, or a ``QUALITY_REJECT`` write, landed in a cycle set by
@@ -101,8 +104,8 @@ sign-off checks named below are marked as not yet run.
      - medium
      - A clear tree of kept trunks with four kept leaves per cone, and the
        entry select in four kept data copies and one control copy.
-     - ``scripts/check_fanout.tcl``. The sign-off fanout check on the routed
-       design is not yet run.
+     - ``scripts/check_fanout.tcl``. The sign-off fanout check on the final
+       layout is not yet run.
    * - R9
      - The threshold read and the mode bit were missing from the fanout plan.
        A 16:1 mux tree gave pileup index bit 0 up to 256 selects, and one mode
@@ -110,17 +113,19 @@ sign-off checks named below are marked as not yet run.
      - medium
      - The registered index is decoded by gates in two halves (four gates a
        bit), and each lane has its own copy of ``LOAD_ACTIVE``.
-     - ``scripts/check_fanout.tcl``. The sign-off fanout check on the routed
-       design is not yet run.
+     - ``scripts/check_fanout.tcl``. The sign-off fanout check on the final
+       layout is not yet run.
    * - R10
      - The cell estimate was 10 to 20% low. SG13G2 has no full adder, the
        moment unit needs 7,000 to 9,600 cells and a cone with its share of
        the ranking about 2,000, so 12 cones give 37,000 to 40,000 cells.
      - medium
-     - The estimate is corrected. The first synthesis set ``NUM_CONES`` to 8
-       (34,614 cells). The RTL is parameterized for 8 to 14.
-     - the first-synthesis counts under "Sizes and margins" in the
-       specification. A run record under ``runs/`` is not yet written.
+     - The estimate is corrected. The first synthesis set ``NUM_CONES`` to
+       9 (35,203 logic cells), the nearest size to 33,000 cells without a
+       constant output (see R12). The RTL is parameterized for 8 to 14.
+     - the run record "NUM_CONES sweep at the first synthesis" (runs s1 to
+       s4), and its counts under "Sizes and margins" in the
+       specification
    * - R11
      - With round-to-nearest entries, the reciprocal table reported a single
        hit (ET 7, t 100) at m = 99, and E = 1031 read the entry for 1024
@@ -136,9 +141,13 @@ sign-off checks named below are marked as not yet run.
      - The frame fields added up to 46 of the 48 bits, which left two
        constant outputs.
      - low
-     - The crossing count modulo 4 fills bits [47:46].
-     - every bench run compares bits [47:46]. The sign-off netlist structure
-       check (no constant output) is not yet run.
+     - The crossing count modulo 4 fills bits [47:46]. At 8 cones the top
+       bit of the cone id ([3]) could never be 1 either, so ``NUM_CONES`` is
+       9.
+     - every bench run compares bits [47:46], and every run but
+       ``saturation`` sends words naming cone 8, with bit [3] set. Sign-off's
+       structure check (no constant output) is not yet run on a final
+       layout.
    * - R13
      - ``rst_n`` acting asynchronously inside the running configuration
        domain cleared ``cfg_ack`` at an arbitrary time, so it could change

@@ -14,7 +14,7 @@ loads the tables through a register port on its own clock.
 The reference model (``model/``) defines every bit. Where the model and this
 document disagree, one of them is wrong and must be fixed.
 
-``NUM_CONES`` is fixed when the block is built. It is 8 in this design, and
+``NUM_CONES`` is fixed when the block is built. It is 9 in this design, and
 you can read it in the ``INFO`` register.
 
 Ports
@@ -562,7 +562,7 @@ reads 0 and ignores writes, without an error.
      - ``INFO``
      - R
      -
-     - [3:0] ``NUM_CONES``, [12:8] latency (16), so 0x00001008 in this
+     - [3:0] ``NUM_CONES``, [12:8] latency (16), so 0x00001009 in this
        design
    * - 0x0010 to 0x001F
      - ``THRESHOLD[0..15]``

@@ -14,7 +14,7 @@ bunch crossing.
 Every compute cycle the link block to the north delivers up to four hits,
 one on each lane. Each lane looks its hit up in its own mapping table (an
 SRAM), calibrates the hit time and forms the moments E, E*t and E*t*t. A
-crossbar sums the moments of all lanes into eight cone accumulators over the
+crossbar sums the moments of all lanes into nine cone accumulators over the
 three cycles of a crossing, while the region sum collects the ET of every
 accepted hit. At the end of the crossing the accumulators are copied into
 snapshot banks, the three most energetic cones are ranked, and a shared
@@ -31,9 +31,10 @@ Units
 =====
 
 Each module is in its own file under ``rtl/``. ``NUM_CONES`` is set in
-``rtl/djc_pkg.sv`` and is 8, the value that came nearest 33,000 cells at the
-first synthesis (see `Sizes and margins`_). The RTL is parameterized for 8 to
-14 cones, but the fanout plan below has been checked at 8 only.
+``rtl/djc_pkg.sv`` and is 9, the size nearest 33,000 cells at the first
+synthesis without a constant output (see `Sizes and margins`_). The RTL is
+parameterized for 8 to 14 cones, but the fanout plan below has been checked
+at 9 only.
 
 .. list-table::
    :header-rows: 1
@@ -53,10 +54,10 @@ first synthesis (see `Sizes and margins`_). The RTL is parameterized for 8 to
      - ``djc_weight``
      - 4
      - E*t in W1, E*t*t formed as (E*t)*t in W2, one output copy for every
-       eight cones
+       eight cones or part of eight (two at 9 cones)
    * - cone accumulator
      - ``djc_cone``
-     - 8
+     - 9
      - cone-id match for each lane, 4-lane carry-save compression, 14, 22
        and 30-bit accumulators, snapshot bank with two compare copies of
        the energy
@@ -143,7 +144,7 @@ every crossing at once, and the ``LATENCY`` value in ``INFO`` with it.
      - accumulate (phase 0 loads, phase 1 adds, phase 2 writes the snapshot)
    * - 9
      - R1
-     - pairwise energy compares, ``NUM_CONES * (NUM_CONES - 1) / 2``
+     - pairwise energy compares, ``NUM_CONES * (NUM_CONES - 1) / 2`` (36)
    * - 10
      - SEL
      - rank one-hots and three selects into the hold register
@@ -328,7 +329,7 @@ Clock gating
 ============
 
 Every gate is a ``djc_clock_gate`` (``sg13g2_slgcp_1``), whose test enable is
-``scan_en``, so it passes the clock in scan shift. The netlist holds 62 of
+``scan_en``, so it passes the clock in scan shift. The netlist holds 64 of
 them.
 
 .. list-table::
@@ -382,7 +383,7 @@ No register other than the reset synchronizers may drive more than 24 sinks
 after placement-based repair, where a sink is a cell input reached through
 buffers, inverters and delay cells alone. Every broadcast that would exceed
 it is split in the RTL rather than left to the repairer. The table gives the
-design as built at 8 cones.
+design as built at 9 cones.
 
 .. list-table::
    :header-rows: 1
@@ -393,10 +394,10 @@ design as built at 8 cones.
      - as built
    * - cone clear
      - the phase-0 clear selects 66 accumulator bits in each cone
-     - a register tree from the crossing's W1 flag, two kept trunks at W2
-       with 16 leaves each, and four kept leaves per cone at XB, each
-       clearing about 17 feedback bits (the fourth also enables the
-       accumulator clock gate)
+     - a register tree from the crossing's W1 flag, kept trunks at W2 with
+       at most 16 leaves each (three trunks for the 36 leaves at 9 cones),
+       and four kept leaves per cone at XB, each clearing about 17 feedback
+       bits (the fourth also enables the accumulator clock gate)
    * - region clear
      - shared with the cone clear
      - a kept register of its own
@@ -410,7 +411,8 @@ design as built at 8 cones.
        for the high 10
    * - W2 outputs
      - one copy per lane would reach every cone
-     - one kept copy for every eight cones, so one at 8 cones
+     - one kept copy for every eight cones or part of eight, so two at 9
+       cones, one for cones 0 to 4 and one for cones 5 to 8
    * - energy snapshot
      - every pairwise compare and the rank selects
      - a main copy for the rank selects and two kept copies for the
@@ -449,7 +451,7 @@ design as built at 8 cones.
 Synthesis keeps the replicas through their ``(* keep *)`` attribute. A keep
 on a wire alone did not stop Yosys from merging equal registers, so the
 synthesis script also puts the attribute on every cell that drives a kept
-wire. The current synthesis report counts 889 kept registers. The register
+wire. The current synthesis report counts 1,172 kept registers. The register
 fanout script (``scripts/check_fanout.tcl``) checks the placed and repaired
 database, as listed under `Verification`_.
 
@@ -468,6 +470,13 @@ The outline is a 2:1 rectangle whose long north edge faces the link block.
 * Each lane's input, read and weighting logic sits below its SRAM. The cones
   fill the centre. The ranking, the moment unit and the output registers sit
   in the north centre, under the frame pins.
+* The read registers (RD) are placed by the flow before global placement, in
+  the first two rows below their macro's halo, each under the ``A_DOUT`` pin
+  that drives it. Neighbouring bits alternate between the two rows, because
+  the pins are closer together than a scan flip-flop is wide. An ``A_DOUT``
+  pin may drive at most 64 fF. When the placer chose their positions, the
+  first routed database had five pins over that limit (worst 73.04 fF at the
+  slow corner).
 * The register port, clocks, resets and scan pins are on the south edge, with
   the configuration-side logic behind them. ``clk`` enters the tree from the
   south.
@@ -476,16 +485,22 @@ Signals route no higher than Metal5. The SRAMs block Metal1 to Metal4 over
 their whole area, so the north pins lie only between the pairs, and no route
 from them has to cross a macro.
 
-The power grid uses Metal1 rails, horizontal Metal5 straps and vertical
-TopMetal1 straps. The TopMetal1 straps are the block's supply pins, and
-Metal5 straps cross the macros' Metal4 supply pins. TopMetal2 is left to the
-chip. The grid is fed where the chip's TopMetal2 straps cross the block's
-TopMetal1 straps, at the pitch that the integration notes state. The static
-drops of the block and the chip add, so the limit of 3% per rail is shared
-out with the chip level. The block's analysis measures only the drop inside
-the block, from those feed points, and holds it to 3%. The drop of the chip's
-grid above the feed points is the chip level's share. The grid currents are
-held to the technology LEF's DC current densities.
+The power grid uses Metal1 rails and vertical TopMetal1 straps, 2.2 um wide
+and 75.6 um apart for each net, which are also the block's supply pins. Each
+Metal1 rail reaches every TopMetal1 strap of its net through a via stack.
+Metal5 straps every 30.24 um run only across the macros, where they join the
+macros' Metal4 supply pins to the TopMetal1 straps. TopMetal2 is left to the
+chip.
+
+The chip feeds the block from TopMetal2 straps that run east to west every
+50 um, alternating ``VSS`` and ``VDD``, so each rail is fed every 100 um. The
+IR-drop analysis feeds the grid where such a strap crosses a TopMetal1 strap
+of its own net. The static drops of the block and the chip add, so the limit
+of 3% per rail is shared out with the chip level. The block's analysis
+measures only the drop inside the block, from those feed points, and holds it
+to 3%. The drop of the chip's grid above the feed points is the chip level's
+share. The grid currents are held to the technology LEF's DC current
+densities.
 
 The clock tree has at most 8 sinks on a leaf. Registers on port paths stay
 within 500 ps of the mean arrival. The SRAM clock pins may be clocked earlier
@@ -496,10 +511,10 @@ Sizes and margins
 =================
 
 The floorplan script derives the outline from the synthesized netlist with
-scan, by the formulas below, and the outline becomes a limit at RTL freeze.
-The estimates are the plan's, made before any synthesis. The measured column
-is read from the synthesis and floorplan reports of the current RTL at 8
-cones.
+scan, by the formulas below. The estimates are the plan's, made before any
+synthesis. The measured column is read from the synthesis and floorplan
+reports of the current RTL at 9 cones. Logic cells are the standard cells
+less buffers, tie cells and inverters that only feed other inverters.
 
 .. list-table::
    :header-rows: 1
@@ -509,18 +524,18 @@ cones.
      - formula
      - estimate
      - measured
-   * - cells N
+   * - logic cells N
      - from synthesis
      - 33,000
-     - 34,657, four of them macros
+     - 35,585
    * - flip-flops F
      - from synthesis
      - about 6,000
-     - 5,214
+     - 5,744
    * - standard-cell area A_std
      - F x 63.5 um2 + (N - F) x a
      - about 650,000 um2
-     - 616,782 um2 (a = 9.7 um2)
+     - 668,663 um2 (a = 10.2 um2)
    * - macro area A_mac
      - 4 x 236.8 x 191.34 um
      - 181,237 um2
@@ -528,64 +543,86 @@ cones.
    * - core area A_core
      - (A_std + A_mac) / 0.53
      - about 1.57 mm2
-     - 1.50 mm2 after rounding to rows and sites (53.2%)
+     - 1,603,585 um2
    * - core height h
      - solves (2h + 2m) x h = A_core, core margin m = 20 um
      - about 876 um
-     - 857.7 um
+     - 885.5 um
    * - die (outline)
      - (2h + 4m) x (h + 2m), height rounded up to 1.68 um, exactly 2:1
      - about 1,831 x 916 um
-     - 1,797.6 x 898.8 um
+     - 1,851.36 x 925.68 um
+   * - core as placed
+     - die less the margin m, each edge moved inward onto the 0.48 um site
+       and 3.78 um row grid
+     -
+     - (20.16, 22.68) to (1,831.20, 903.42) um, 1,595,055 um2, 233 rows
+   * - utilization
+     - (A_std + A_mac) / core as placed
+     - 53%
+     - 53.3% at the floorplan, 59.1% after placement (46,757 standard
+       cells, run p6)
 
 The flip-flop area is that of ``sg13g2_sdfrbpq_1`` (63.5 um2), which the
 floorplan script also counts for plain flip-flops, because scan replacement
 follows the floorplan. The mean a of the other cells lies between
 ``sg13g2_nand2_1`` (7.3 um2) and ``sg13g2_xor2_1`` (14.5 um2). SG13G2 has no
 full-adder cell, so the adders are built from XOR2 gates, which pulls the
-mean up.
+mean up. The die height is rounded to 1.68 um so that both die edges fall on
+the 0.48 um and 0.42 um routing track grids.
 
-``NUM_CONES`` was set at the first synthesis. The counts below come from the
-flow's synthesis script, with ``NUM_CONES`` in ``rtl/djc_pkg.sv`` swept from 8
-to 14, and like the table above they count the four macros among the cells.
-The counts at 9 to 11 cones were taken before a late change that added
-a few hundred flip-flops, so they are low by about that much.
+At RTL freeze the outline becomes a goal on ``die_area_um2`` of at most
+1,713,767 um2. The die of 1,851.36 x 925.68 um covers 1,713,766.92 um2, and
+the goal is that product rounded up to the next whole square micrometre.
+
+``NUM_CONES`` was set at the first synthesis. The counts below are the
+run record "NUM_CONES sweep at the first synthesis" (runs s1 to s4), made
+with the flow's synthesis script and counted in the same way.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 16 21 21 21 21
 
    * - ``NUM_CONES``
-     - cells at the first synthesis
+     - logic cells
      - against 33,000
+     - flip-flops
+     - die from 53%
    * - 8
-     - 34,614
-     - +4.9%
+     - 33,219
+     - +0.7%
+     - 5,214
+     - 1,797.6 x 898.8 um
    * - 9
-     - 36,721
-     - +11.3%
+     - 35,203
+     - +6.7%
+     - 5,476
+     - 1,834.6 x 917.3 um
    * - 10
-     - 38,819
-     - +17.6%
-   * - 11
-     - 41,526
-     - +25.8%
+     - 37,152
+     - +12.6%
+     - 5,761
+     - 1,871.5 x 935.8 um
    * - 12
-     - 43,565
-     - +32.0%
-   * - 14
-     - 48,265
-     - +46.3%
+     - 41,704
+     - +26.4%
+     - 6,334
+     - 1,948.8 x 974.4 um
 
-Each cone adds about 2,000 to 2,700 cells, against the plan's estimate of
-about 2,000 for a cone with its share of the ranking. Eight, the smallest
-count that the requirements accept, comes nearest 33,000 cells.
+Each cone adds about 1,950 to 2,300 logic cells, against the plan's estimate
+of about 2,000 for a cone with its share of the ranking. At 8 cones, the
+smallest count that the requirements accept, no cone id reaches 8, so the top
+bit of the cone id (``frame_data[3]``) would be a constant output, which the
+netlist may not hold. ``NUM_CONES`` is therefore 9, the nearest size to
+33,000 cells without a constant output. The current RTL at 9 cones
+synthesizes to more than the sweep's count (35,585 logic cells and 5,744
+flip-flops), and the die above is sized from the current netlist.
 
 The north edge sets a second lower bound on the die width. The 183 pins span
 182 x 4.0 = 728 um around the centre line. Each side also needs the core
 margin m, two macros of 236.8 um, the gap g between them and the 20 um halo,
 so the die must be at least 728 + 2 x (m + 473.6 + g + 20) um wide. With m and
-g at 20 um that is 1,795.2 um, which leaves 2.4 um at the measured width. If
+g at 20 um that is 1,795.2 um, which leaves 56.16 um at the measured width. If
 the cell area shrinks, this bound sets the width and the utilization falls
 below 53%.
 
@@ -626,12 +663,12 @@ and any clock skew.
      - 20% of the period
      -
 
-The SRAM read leaves the least, so the RD register sits at the macro's pin
-edge with no logic before it. The hit and frame budgets leave room for the
-wire from the pin to a register at the north edge, but not for logic between
-them. The accumulate loop must close in one cycle, which is why the lanes
-arrive at ACC as a carry-save pair and the loop is one 3:2 level and a 30-bit
-carry-propagate adder. The crossbar broadcast spans about 700 um, so it has
+The SRAM read leaves the least, so the RD register sits under its data pin
+(see `Floorplan`_) with no logic before it. The hit and frame budgets leave
+room for the wire from the pin to a register at the north edge, but not for
+logic between them. The accumulate loop must close in one cycle, which is
+why the lanes arrive at ACC as a carry-save pair and the loop is one 3:2
+level and a 30-bit carry-propagate adder. The crossbar broadcast spans about 700 um, so it has
 the whole XB stage. The moment-unit products (up to 44 x 16 bits) are reduced
 to carry-save form in M1, M2 and M4 and resolved in the stage after, and are
 checked at placement at the slow corner.
@@ -647,8 +684,8 @@ clock domains, and no chain ends on the first stage of a synchronizer.
 the clock while ``scan_en`` is high. The SRAMs are not scanned. Scan
 flip-flops and clock gates are in the netlist from the first placement,
 because they cost about 0.2 ns on each path and 11 to 13% of the area. In the
-current placed database chains 0 to 6 hold 731 or 732 flip-flops each and
-chain 7 holds 94, 5,214 in all.
+current placed database chains 0 to 5 hold 807 flip-flops each, chain 6
+holds 808 and chain 7 holds 94, 5,744 in all.
 
 Verification
 ============
@@ -738,25 +775,29 @@ hold ``hits_per_cycle`` at 4.0 or more, ``frames_per_crossing`` at exactly
    :widths: 40 60
 
    * - run
-     - result on the current RTL
-   * - ``signoff run signoff/djc_top.toml --only lock,design,bench``
-     - every run passes, ``hits_per_cycle`` 4.0, ``frames_per_crossing``
-       1.0, ``latency_cycles`` 16, ``latency_spread_cycles`` 0
-   * - ``signoff run signoff/djc_top.toml --only mutants,coverage``
-     - 29 of 30 mutants caught over all modules and 19 of 20 in control
-       logic, 99.7% of lines and 98.9% of branches covered
-   * - the same with ``--seed 2``
-     - 28 of 30 caught over all modules (two set aside by rule and
-       redrawn) and 19 of 20 in control logic
+     - result on the current RTL at 9 cones
+   * - ``signoff run signoff/djc_top.toml --only
+       lock,design,bench,coverage,mutants``, as in CI
+     - every bench run passes, ``hits_per_cycle`` 4.0,
+       ``frames_per_crossing`` 1.0, ``latency_cycles`` 16,
+       ``latency_spread_cycles`` 0. 29 of 30 mutants caught over all
+       modules (96.7%) and 19 of 20 in control logic (95%). 99.7% of lines
+       and 98.9% of branches covered.
+   * - the same with ``--seed 2``, without coverage
+     - 28 of 30 caught over all modules (93.3%, two set aside by rule and
+       redrawn) and 19 of 20 in control logic (95%)
 
 Project scripts
 ---------------
 
 The project's own scripts cover what ``signoff`` does not measure. Each fails
-on a missing tool, file or report section, and each was seen to fail on a
-damaged input (``tests/faults/`` holds the damaging scripts for the two
-database checks). ``make checks`` runs all four. All but ``fourstate.sh``,
-which simulates the RTL, read the placed database.
+on a missing tool, file or report section. ``make checks`` runs the first
+four on the current placed database. ``make signoff`` runs the sign-off
+command and then ``make final-checks``, which repeats those four, with the
+scan shift on the final layout, and adds the grid current check.
+Sign-off's fault check damages copies of the database with the scripts in
+``tests/faults/`` (merged replicas, a turned macro, two swapped north pins)
+and requires the fanout, floorplan and pin order checks to fail on them.
 
 .. list-table::
    :header-rows: 1
@@ -769,14 +810,14 @@ which simulates the RTL, read the placed database.
      - sinks of every register output through buffers, inverters and delay
        cells, against the limit of 24, with the reset synchronizers listed
        apart
-     - pass, worst 23 sinks
+     - pass, worst 24 sinks
    * - ``scripts/check_floorplan.tcl``
      - utilization setting and value at the floorplan, 2:1 outline, macro
        orientation, corners and order, keep-outs and cells inside them,
        north-edge pin order and positions, pin sides, top routing layer,
        every flip-flop a scan flip-flop, eight chains of one domain each,
        chain ends, flip-flops off the chains
-     - pass
+     - pass, 53.3% at the floorplan, 59.1% placed
    * - ``scripts/fourstate.sh``
      - an Icarus simulation of the RTL with the kit's SRAM and clock gate
        models from an all-unknown start, with table loading, traffic, a
@@ -788,10 +829,28 @@ which simulates the RTL, read the placed database.
      - the placed netlist simulated in Verilator, a pattern shifted through
        all eight chains at 20 MHz, each chain's measured length compared
        with the database, no inversion and one clock per chain
-     - pass, 8 chains, 5,214 flip-flops
+     - pass, 8 chains, 5,744 flip-flops
+   * - ``scripts/check_em.tcl``
+     - every grid segment current of sign-off's IR-drop analysis against
+       the technology LEF's ``DCCURRENTDENSITY``, each wire taken at the
+       narrowest width of its rail on that layer and each via at the fewest
+       cuts of its rail on that cut layer, so no limit is larger than the
+       real one
+     - not yet run on the final layout
+   * - ``scripts/pin_order_file.tcl``
+     - the north-edge pin order file of the hand-off, read from the final
+       layout, with every pin checked against the order, the 4.0 um pitch,
+       the north edge and Metal4
+     - not yet run on the final layout
+   * - ``scripts/power_sources.tcl``
+     - the IR-drop feed points, generated from the floorplan where the
+       chip's TopMetal2 straps (every 50 um, alternating ``VSS`` and
+       ``VDD``, so 100 um for each rail) cross the block's TopMetal1 straps
+       of the same net, written to ``signoff/djc_top.power.toml``
+     - generated from the 9-cone floorplan. The IR-drop analysis is not
+       yet run on the final layout.
 
-The electromigration check of the grid currents is not written yet. The
-design is one flat level, so no flat timing script across a hierarchy is
+The design is one flat level, so no flat timing script across a hierarchy is
 needed.
 
 Weaknesses and open points
@@ -816,6 +875,9 @@ Weaknesses and open points
        pulse shorter than one ``clk`` period, and performed on the fourth
        ``clk`` edge after the release, shows it, and the specification
        leaves the outcome at that edge open.
+   * - mutant 9 of seed 2: ``regs.config_reset_sync.first_stage`` stuck
+       at 1
+     - the same fault as mutant 105 of seed 1
    * - seed 2 survivor: ``crossing.last_phase`` never reset
      - not yet analysed
    * - seed 2 survivor: ``g_lane[1].lane_input.cal_accept`` never reset
@@ -824,9 +886,15 @@ Weaknesses and open points
      - The branch of the register file that marks a request withdrawn
        before its answer is never reached, and neither is the
        ``test_mode`` bypass of the reset synchronizer.
+   * - first routed database
+     - Sign-off's timing of run r1 met setup by 0.329 ns and hold by
+       0.017 ns in every mode at every corner. Its electrical check found
+       five ``A_DOUT`` pins over 64 fF, which led to the placement of the
+       read registers given under `Floorplan`_.
    * - not yet run
-     - The full sign-off run on a routed database: timing of the ``cfg_*``
-       ports and every other path in all modes and corners, the crossings
-       check, the netlist structure check, gate-level simulation,
-       equivalence, electrical checks including fanout, IR drop, DRC and
-       LVS.
+     - The full sign-off run on the final layout: timing in all modes and
+       corners, the crossings check, the netlist structure check,
+       gate-level simulation, equivalence, the electrical checks including
+       fanout, IR drop, DRC and LVS. The grid current check, which reads
+       the IR-drop analysis's currents, and the pin order file, which reads
+       the final layout, are not yet run either.

@@ -57,5 +57,8 @@ of the cone id, constant at 0, and the netlist may hold no constant output.
    cell area:          762073 um2
    utilization:        59.1 %
 
-The die at 9 cones is 1851.36 x 925.68 um, 53.3% utilized at the floorplan.
+The sweep's 9-cone row predates the second kept copy of the weighting
+stage's outputs, which the fanout plan needs from 9 cones on. The netlist of
+the RTL as signed off has 35,585 logic cells and 5,744 flip-flops, and its die
+is 1851.36 x 925.68 um, 53.3% utilized at the floorplan.
 The count for 11 and 14 cones was not repeated with the final script.
