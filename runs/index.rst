@@ -7,7 +7,11 @@ Timing is at the slow corner (1.08 V, 125 C) with the 5% derates and the
 250 ps setup uncertainty of the functional constraints, and hold at the fast
 corner. Before the clock tree, clocks are ideal and parasitics are estimated
 from placement. Area is the standard-cell area without the four SRAMs
-(181,237 um2). A dash means the stage was not reached.
+(181,237 um2). An empty cell means the figure was not taken in that run. Rows r1 and r2
+give the flow's own timing; s1 gives sign-off's, on its own extraction.
+
+The RTL is frozen from run s1 on: a later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +96,43 @@ from placement. Area is the standard-cell area without the four SRAMs
      - 
      - 762,073
      - `NUM_CONES sweep <synth-cones.rst>`_
+   * - x1
+     - 9
+     - placement
+     - +0.061
+     - 0
+     - -0.073
+     - 
+     - 
+     - 
+     - `Explicit prefix adders <prefix-adders.rst>`_
+   * - r1
+     - 9
+     - detailed route
+     - +0.052
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 
+     - `First routed runs <route.rst>`_
+   * - r2
+     - 9
+     - ECO, GDS
+     - -0.264
+     - 
+     - +0.030
+     - 0
+     - 0
+     - 
+     - `First routed runs <route.rst>`_
+   * - s1
+     - 9
+     - full sign-off of r2
+     - +0.033
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 871,378
+     - `Full sign-off, run s1 <signoff-s1.rst>`_
