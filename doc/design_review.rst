@@ -10,10 +10,9 @@ timing combiner: ports and registers", in the form in which it was built.
 
 The bench runs named below are those of ``tb/djc_top_tb.sv``, and every one
 of them passes on the current RTL at 9 cones. The project's scripts pass on
-the current placed database. Sign-off has run only its timing and electrical
-checks on the first routed database (run r1), and nothing has been signed off
-on a final layout, so the other sign-off checks named below are marked as not
-yet run.
+the placed and the final databases. The sign-off checks named below are
+those of the full sign-off run s1 on the final layout, in which every check
+of the design passed.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +40,9 @@ yet run.
      - ``cfg_rdata`` and ``cfg_ack`` are ``cfg_clk`` registers, loaded on the
        edge where the returned done is seen.
      - bench runs ``load_mode``, ``random`` and ``config_reset`` (read-back),
-       and the output-timing check of every run. Sign-off timing of run r1
-       met setup and hold in ``func`` and ``load`` at every corner, and is
-       not yet run on the final layout.
+       and the output-timing check of every run. Sign-off timing of run s1
+       meets setup and hold in ``func`` and ``load`` at every corner, with
+       the ``cfg_*`` ports held to their 12.5 ns budgets.
    * - R3
      - ``cfg_ack`` followed the returned done. With ``rst_n`` asserted just
        after done rose, a read completed while the compute domain was in
@@ -67,8 +66,8 @@ yet run.
      - S1*S1 is formed in M1 from the hold register's word, so S1 is
        registered once. E and the table's R and Q (r and r*r) are
        Booth-recoded, with every select registered in kept copies.
-     - ``scripts/check_fanout.tcl`` on the placed, repaired database. The
-       sign-off fanout check on the final layout is not yet run.
+     - ``scripts/check_fanout.tcl`` on the placed, repaired database and
+       on the final database of run s1 (24 sinks at most).
    * - R5
      - Mode and control fields applied to each hit split a crossing. A switch
        to load mode, or a ``QUALITY_REJECT`` write, landed in a cycle set by
@@ -104,8 +103,8 @@ yet run.
      - medium
      - A clear tree of kept trunks with four kept leaves per cone, and the
        entry select in four kept data copies and one control copy.
-     - ``scripts/check_fanout.tcl``. The sign-off fanout check on the final
-       layout is not yet run.
+     - ``scripts/check_fanout.tcl`` on the placed and final databases
+       (24 sinks at most).
    * - R9
      - The threshold read and the mode bit were missing from the fanout plan.
        A 16:1 mux tree gave pileup index bit 0 up to 256 selects, and one mode
@@ -113,8 +112,8 @@ yet run.
      - medium
      - The registered index is decoded by gates in two halves (four gates a
        bit), and each lane has its own copy of ``LOAD_ACTIVE``.
-     - ``scripts/check_fanout.tcl``. The sign-off fanout check on the final
-       layout is not yet run.
+     - ``scripts/check_fanout.tcl`` on the placed and final databases
+       (24 sinks at most).
    * - R10
      - The cell estimate was 10 to 20% low. SG13G2 has no full adder, the
        moment unit needs 7,000 to 9,600 cells and a cone with its share of
@@ -146,8 +145,8 @@ yet run.
        9.
      - every bench run compares bits [47:46], and every run but
        ``saturation`` sends words naming cone 8, with bit [3] set. Sign-off's
-       structure check (no constant output) is not yet run on a final
-       layout.
+       structure check (no constant output) passes on the final netlist of
+       run s1.
    * - R13
      - ``rst_n`` acting asynchronously inside the running configuration
        domain cleared ``cfg_ack`` at an arbitrary time, so it could change
@@ -159,8 +158,8 @@ yet run.
      - the output-timing check of every bench run (each output changes only
        at a rising edge of its own clock or at its own domain's reset), with
        ``compute_reset`` asserting ``rst_n`` away from both clocks' edges
-       while ``cfg_ack`` is high. The sign-off crossings check is not yet
-       run.
+       while ``cfg_ack`` is high. The sign-off crossings check passes on
+       the final netlist of run s1.
    * - R14
      - ``cfg_rst_n`` acting asynchronously inside the running compute domain
        set the load bit at an arbitrary point of a cycle, so its readers
@@ -170,4 +169,5 @@ yet run.
        followed by two plain flip-flops on ``clk``, and only sets the load
        bit synchronously.
      - bench run ``config_reset``, and the output-timing check of every run.
-       The sign-off crossings check is not yet run.
+       The sign-off crossings check passes on the final netlist of run
+       s1.

@@ -805,7 +805,7 @@ and requires the fanout, floorplan and pin order checks to fail on them.
 
    * - script
      - covers
-     - result on the current placed database
+     - result (placed database, or the final layout of run s1)
    * - ``scripts/check_fanout.tcl``
      - sinks of every register output through buffers, inverters and delay
        cells, against the limit of 24, with the reset synchronizers listed
@@ -836,19 +836,19 @@ and requires the fanout, floorplan and pin order checks to fail on them.
        narrowest width of its rail on that layer and each via at the fewest
        cuts of its rail on that cut layer, so no limit is larger than the
        real one
-     - not yet run on the final layout
+     - pass on run s1, worst segment at 15.2% of its limit
    * - ``scripts/pin_order_file.tcl``
      - the north-edge pin order file of the hand-off, read from the final
        layout, with every pin checked against the order, the 4.0 um pitch,
        the north edge and Metal4
-     - not yet run on the final layout
+     - pass on the final layout of run s1, 183 pins
    * - ``scripts/power_sources.tcl``
      - the IR-drop feed points, generated from the floorplan where the
        chip's TopMetal2 straps (every 50 um, alternating ``VSS`` and
        ``VDD``, so 100 um for each rail) cross the block's TopMetal1 straps
        of the same net, written to ``signoff/djc_top.power.toml``
-     - generated from the 9-cone floorplan. The IR-drop analysis is not
-       yet run on the final layout.
+     - generated from the 9-cone floorplan; 216 points a rail. Run s1's
+       static drop is 0.119% at worst.
 
 The design is one flat level, so no flat timing script across a hierarchy is
 needed.
@@ -891,10 +891,8 @@ Weaknesses and open points
        0.017 ns in every mode at every corner. Its electrical check found
        five ``A_DOUT`` pins over 64 fF, which led to the placement of the
        read registers given under `Floorplan`_.
-   * - not yet run
-     - The full sign-off run on the final layout: timing in all modes and
-       corners, the crossings check, the netlist structure check,
-       gate-level simulation, equivalence, the electrical checks including
-       fanout, IR drop, DRC and LVS. The grid current check, which reads
-       the IR-drop analysis's currents, and the pin order file, which reads
-       the final layout, are not yet run either.
+   * - thin margins on the final layout
+     - Run s1 meets setup at the slow corner by 0.033 ns, on lane 3's
+       weighting stage W2, and hold by 0.009 ns, at the removal check of
+       ``rst_n`` at a reset synchronizer in shift mode at the fast corner.
+       The register fanout is exactly at its limit of 24.

@@ -56,7 +56,8 @@ proc next_stage {net inverted} {
 }
 
 # Find the clock port behind a clock net
-# Clock buffers, inverters and clock gates are followed back to the port.
+# Clock buffers, inverters, delay cells and clock gates are followed back to
+# the port. The clock tree delays cfg_clk at its root with delay cells.
 proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -75,7 +76,7 @@ proc clock_root {net} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_*lgcp_* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return $master
