@@ -58,7 +58,18 @@ The project's own checks on the same layout, run by hand: the grid currents
 (``scripts/check_em.tcl``) peak at 15.2% of their DC limit on a Metal1 rail
 segment of VSS and 13.6% on VDD; the register fanout on the final database is
 24 sinks at most, at the limit; the north-edge pin file agrees with the
-specified order.
+specified order. The scan shift check first failed on the final netlist:
+
+::
+
+   CHAIN 7 FLOPS 94 INVERTED 0 CLOCK sg13g2_dlygate4sd3_1
+   scan_shift: chain 7 is clocked from sg13g2_dlygate4sd3_1
+   SCAN SHIFT FAIL
+
+Its clock tracer stopped at the delay cells that the clock tree puts at
+``cfg_clk``'s root. With the tracer following delay cells, all eight chains
+shift their pattern through, and each chain's measured length (807 or 808 on
+``clk``, 94 on ``cfg_clk``) equals the database's.
 
 Setup at the slow corner has 0.033 ns to spare, on lane 3's weighting stage
 (``g_lane[3].weight.w1_moment1[4]`` to ``moment2[24]``), and the worst hold
