@@ -31,18 +31,23 @@ Every such net is now 37 um long.
 r2
 ==
 
-With the read registers held under the pins, the weighting stage W2 of lane 3
-became the worst path after routing (``g_lane[3].weight.w1_time[3]`` to
-``moment2[24]``). The ECO stage then repaired 150 hold endpoints at the SRAM
-address pins and resized 56 cells:
+r2 is the run that was signed off. It rebuilt the clock trees and the routing
+with the read registers held under the SRAM pins and with the back-end
+scripts as committed. Lane 3's weighting stage W2 became the worst path after
+routing (``g_lane[3].weight.w1_time[3]`` to ``moment2[24]``). The ECO stage
+then resized 7 cells for the 12 setup endpoints and put 44 hold buffers on 45
+hold endpoints, the scan inputs (SCD) of flip-flops, and rerouted only the
+touched nets:
 
 ::
 
-   eco: setup -0.286 ns, hold -0.001 ns, 1 electrical violations
-   eco: 56 new or resized cells
-   eco: 118 nets to route again
+   eco: setup -0.319 ns, hold -0.001 ns, 1 electrical violations
+   eco: 52 new or resized cells
+   eco: 110 nets to route again
    eco: 0 routing markers, 0 antenna violations
    eco: setup -0.264 ns, hold 0.030 ns after the repair
+
+A clean rebuild from the committed files repeated these five lines exactly.
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +82,8 @@ address pins and resized 56 cells:
      - 0
    * - r2
      - detailed route
-     - -0.286
-     - -1.537
+     - -0.319
+     - -1.820
      - -0.001
      - 0
      - 0
