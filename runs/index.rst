@@ -136,3 +136,23 @@ report, a review or a failing test, named in its commit.
      - 0
      - 871,378
      - `Full sign-off, run s1 <signoff-s1.rst>`_
+   * - s2
+     - 9
+     - full sign-off of r2, with --record
+     - +0.033
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 871,378
+     - `Full sign-off, run s1 <signoff-s1.rst>`_
+   * - c1
+     - 9
+     - clean rebuild and full sign-off
+     - +0.033
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 871,378
+     - `Full sign-off, run s1 <signoff-s1.rst>`_

@@ -77,3 +77,24 @@ is 0.009 ns: the removal check of ``rst_n`` at the configuration side's
 compute-reset synchronizer in shift mode at the fast corner, where both clocks
 are timed as one. Both margins are thin, and are recorded here for the next
 change.
+
+Runs s2 and c1
+==============
+
+Run s2 repeated s1 with ``--record`` and wrote ``runs/signoff.csv``:
+
+::
+
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS djc_top: 31 passed; not applicable: frozen, levels, record
+
+Run c1 is ``make signoff`` in a fresh clone of the repository, with an empty
+build folder: synthesis to GDS, the hand-off views, the sign-off command and
+the project's checks on the final layout. It took 68 minutes on 8 threads,
+repeated the ECO lines of r2 exactly, and gave the same figures as s2:
+
+::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS djc_top: 32 passed; not applicable: frozen, levels
+   final checks: 5 passed, 0 failed
