@@ -89,7 +89,10 @@ Run s2 repeated s1 with ``--record`` and wrote ``runs/signoff.csv``:
    SIGNOFF PASS djc_top: 31 passed; not applicable: frozen, levels, record
 
 Run c1 is ``make signoff`` in a fresh clone of the repository, with an empty
-build folder: synthesis to GDS, the hand-off views, the sign-off command and
+build folder. The clone was taken at the commit that closed the back end.
+The scan check's tracer fix and ``runs/signoff.csv``, both committed
+shortly after, were copied into it before the run reached them. The run
+covers synthesis to GDS, the hand-off views, the sign-off command and
 the project's checks on the final layout. It took 68 minutes on 8 threads,
 repeated the ECO lines of r2 exactly, and gave the same figures as s2:
 
