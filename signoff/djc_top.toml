@@ -25,6 +25,12 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# Outputs that the cone count makes constant
+[[allow]]
+what = "constant_output"
+names = ["frame_data[3]"]
+reason = "the cone id field is 4 bits wide for ids up to 13; with NUM_CONES = 8 the ids run 0 to 7, so its top bit is always 0"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
