@@ -42,7 +42,9 @@
       "+test=load_mode",
       "+test=compute_reset",
       "+test=config_reset",
-      "+test=random"
+      "+test=random",
+      "+test=withdrawn",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -14,7 +14,7 @@ loads the tables through a register port on its own clock.
 The reference model (``model/``) defines every bit. Where the model and this
 document disagree, one of them is wrong and must be fixed.
 
-``NUM_CONES`` is fixed when the block is built. It is 9 in this design, and
+``NUM_CONES`` is fixed when the block is built. It is 8 in this design, and
 you can read it in the ``INFO`` register.
 
 Ports
@@ -343,6 +343,8 @@ Frame word
    * - [47:46]
      - crossing count modulo 4
 
+With eight cones the cone id is at most 7, so bit 3 is always 0.
+
 The crossing count is the number of crossings since the phase counter was
 last aligned, modulo 4. The first aligned crossing is 0. Crossings in load
 mode are counted too, but leaving load mode aligns the counter again, so the
@@ -516,10 +518,78 @@ each cross a two-flop synchronizer between ``cfg_clk`` and ``clk``, and an
 access that only load mode accepts may wait for ``LOAD_ACTIVE``. Your host
 must wait for ``cfg_ack`` rather than count cycles. A new request is captured
 only when the previous access has finished on both sides, so two accesses
-never overlap and never meet on one address. Outside a reset, ``cfg_ack``
-rises only while ``cfg_req`` is high and falls only after ``cfg_req`` has
-fallen. The resets, and what they do to an access in progress, are given under
-`Resets`_.
+never overlap and never meet on one address. Outside a reset, and as long as
+you hold ``cfg_req`` until ``cfg_ack``, ``cfg_ack`` rises only while
+``cfg_req`` is high and falls only after ``cfg_req`` has fallen. The resets,
+and what they do to an access in progress, are given under `Resets`_.
+
+Handshake timing
+----------------
+
+The port is built from two-flop synchronizers, so its timing is fixed in
+edges of the two clocks even though the clocks are asynchronous. In the table,
+an edge counts after an event when it comes later than the event. An edge that
+coincides with an event of the other clock, within the resolving time of a
+flip-flop, may count or not. In a zero-delay simulation that is an edge in the
+same time step, and the testbench then accepts both outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - step
+     - edge
+   * - capture
+     - the first ``cfg_clk`` edge at which ``cfg_req`` is high, ``cfg_ack``
+       is low and the port is idle
+   * - port idle
+     - from the third ``cfg_clk`` edge after the request flag falls, and
+       from the edge after the port has seen done fall, but not while the
+       port is in reset or sees the compute reset
+   * - register access performed
+     - fourth ``clk`` edge after the capture edge, where the register
+       changes and done rises
+   * - lane-table access
+     - the macro is accessed on the fifth ``clk`` edge after the capture
+       edge, and done rises on the seventh
+   * - load-only access while ``LOAD`` is 1 and ``LOAD_ACTIVE`` is 0
+     - performed once ``LOAD_ACTIVE`` rises, as under `Load mode for the
+       host`_
+   * - ``cfg_ack`` rises, request flag falls
+     - third ``cfg_clk`` edge after done rises
+   * - ``cfg_ack`` falls
+     - first ``cfg_clk`` edge that samples ``cfg_req`` low
+   * - done falls
+     - third ``clk`` edge after the request flag falls
+   * - port sees done fall
+     - second ``cfg_clk`` edge after done falls
+
+For example, a read of ``STATUS`` captured at ``cfg_clk`` edge C is
+performed at the fourth ``clk`` edge after C, and ``cfg_ack`` rises at the
+third ``cfg_clk`` edge after that, which is C + 4 at 40 MHz and 120.24 MHz
+unless a ``clk`` edge falls within about 50 ps after C. The next access can
+be captured from C + 7.
+
+Withdrawing a request
+---------------------
+
+You must hold ``cfg_req`` until ``cfg_ack`` rises. Lowering it earlier does
+not cancel an access that the port has captured:
+
+* Lowered before its capture edge, the request is not performed and gets no
+  ``cfg_ack``.
+* Lowered after its capture edge, the access is performed in full.
+  ``cfg_ack`` rises at the edge given above, with the read data on
+  ``cfg_rdata``, and falls at the next edge, so it is high for exactly one
+  ``cfg_clk`` cycle while ``cfg_req`` is low.
+* A new request that you raise before that ``cfg_ack`` is not captured.
+  The withdrawn access's ``cfg_ack`` answers it, with the withdrawn access's
+  read data, and the new request is never performed.
+
+Your host cannot see the capture edge, so after withdrawing a request it
+should wait for the ``cfg_ack`` pulse, or for 16 ``cfg_clk`` cycles, before it
+raises the next one. The longest access, a lane-table access that waits for
+``LOAD_ACTIVE``, is answered within 14 cycles of its capture.
 
 Register map
 ------------
@@ -562,7 +632,7 @@ reads 0 and ignores writes, without an error.
      - ``INFO``
      - R
      -
-     - [3:0] ``NUM_CONES``, [12:8] latency (16), so 0x00001009 in this
+     - [3:0] ``NUM_CONES``, [12:8] latency (16), so 0x00001008 in this
        design
    * - 0x0010 to 0x001F
      - ``THRESHOLD[0..15]``
@@ -582,15 +652,15 @@ Resets
 ======
 
 Each clock domain has its own reset, which asserts asynchronously and is
-released through a reset synchronizer on its own clock. Each domain also
-sees the other domain's reset, through a reset synchronizer followed by two
-plain flip-flops on its own clock, and uses that copy only synchronously.
-Counted in rising edges of the receiving clock, the copy falls at the second
-or third edge after the reset falls and rises at the fourth or fifth edge
-after the reset is released. Which of the two applies depends on where the
-reset edge falls against the clock, and is left open. Registers that the copy
-controls change one edge later. With ``test_mode`` at 1 every reset
-synchronizer passes the raw reset.
+released through a reset synchronizer on its own clock. Its registers leave
+reset at the second edge of their clock after the reset rises. Each domain
+also sees the other domain's reset, through a reset synchronizer followed by
+two plain flip-flops on its own clock, and uses that copy only
+synchronously. Counted in rising edges of the receiving clock, the copy falls
+at the second edge after the reset falls and rises at the fourth edge after
+the reset is released, and registers that the copy controls change one edge
+later. As in `Handshake timing`_, an edge that coincides with the reset edge
+may count or not, so each of these can come one edge later.
 
 Compute reset
 -------------
@@ -607,34 +677,39 @@ edges of ``cfg_clk`` counted from the named edge of ``rst_n``.
    * - compute registers
      - ``CONTROL`` returns to 0x1, every register returns to its reset value,
        the counter is not aligned and ``LOAD_ACTIVE`` is 1. The lane tables
-       keep their content, apart from a write that the reset cuts.
+       keep their content.
    * - frame outputs
      - 0 at once when ``rst_n`` falls, and 0 until the first frame after you
        clear ``LOAD``. A frame that was partly sent is cut.
    * - hit ports
      - The first ``clk`` edge that samples them is the third after ``rst_n``
-       rises, or the fourth when the rise is close to an edge. Hits and
-       markers before it are ignored.
+       rises. Hits and markers before it are ignored.
    * - ``cfg_ack``
-     - It can still rise at the first or second edge after ``rst_n`` falls
-       (or the third, where the copy falls late), for an access whose
-       compute-side work ended before ``rst_n`` fell, and then carries that
-       access's read data. From the third or fourth edge it is 0, even when
-       ``cfg_req`` is still high.
+     - It can still rise at the first or second edge after ``rst_n`` falls,
+       for an access whose compute-side work ended before ``rst_n`` fell,
+       and then carries that access's read data. From the third edge it is
+       0, even when ``cfg_req`` is still high.
    * - pending access, request flag
-     - Cleared at the third or fourth edge after ``rst_n`` falls. Nothing is
-       captured from then until the fifth or sixth edge after ``rst_n``
-       rises, when the compute domain has long been running.
+     - Cleared at the third edge after ``rst_n`` falls. Nothing is captured
+       from then until the fifth edge after ``rst_n`` rises, when the
+       compute domain has long been running.
    * - a request that you hold
      - Captured again after the reset, performed against the reset values
        and acknowledged, whether or not it was performed before. A write can
        therefore take effect twice. After a short ``rst_n`` the compute
        domain can also perform it once before the configuration side has
        withdrawn it, and that answer is dropped.
-   * - a lane-table write cut by the reset
-     - The entry can be left undefined. Because the write was not
-       acknowledged, you still hold it, and it is performed again after the
-       reset.
+   * - a lane-table write in progress
+     - Performed whole or not at all. A write whose enable, address and data
+       are at the macros before the first ``clk`` edge after ``rst_n`` falls
+       completes at that edge, and one that has not reached them is not
+       performed. No other entry of any lane changes. Because the write was
+       not acknowledged, you still hold it, and it is performed again after
+       the reset.
+
+Every pin of the lane SRAMs changes only at a rising ``clk`` edge, also when
+``rst_n`` falls between edges, so the macros never sample a pin in the middle
+of a change.
 
 Configuration reset
 -------------------
@@ -653,110 +728,178 @@ named edge of ``cfg_rst_n``.
      - 0 at once when ``cfg_rst_n`` falls.
    * - request flag
      - Kept. An access that was captured before the reset is performed with
-       the held address and data, and its answer is dropped.
+       the held address and data, and its answer is dropped. Its request
+       flag falls at the third ``cfg_clk`` edge after its done rises or after
+       the port leaves reset, whichever is later.
+   * - port
+     - Leaves reset at the second ``cfg_clk`` edge after ``cfg_rst_n`` rises,
+       and can capture from the third ``cfg_clk`` edge after that.
    * - compute domain
      - Keeps running. Crossings that started functional complete with their
        frames, and no frame follows until you clear ``LOAD``.
    * - ``CONTROL.LOAD``
-     - Set from the third or fourth edge after ``cfg_rst_n`` falls and held
-       at 1 while the compute side sees the reset. A ``CONTROL`` write
-       performed at the third edge after ``cfg_rst_n`` rises, or earlier,
-       leaves ``LOAD`` at 1, and one performed at the sixth edge or later
-       takes effect. At the fourth and fifth edges the outcome is left open.
+     - Set at the third edge after ``cfg_rst_n`` falls and held at 1 up to
+       and including the fourth edge after ``cfg_rst_n`` rises. A ``CONTROL``
+       write performed at one of these edges leaves ``LOAD`` at 1, and one
+       performed later takes effect. A write captured before ``cfg_rst_n``
+       rises is performed at the fourth edge after its capture edge at the
+       latest, so it always leaves ``LOAD`` at 1.
    * - a request that you hold
-     - Captured no earlier than the fifth ``cfg_clk`` edge after
-       ``cfg_rst_n`` rises, and only after the compute side has finished any
-       access handed over before the reset. It is then performed and
-       acknowledged with its own read data, so a write can take effect
-       twice.
+     - Captured at the first ``cfg_clk`` edge, from the fifth after
+       ``cfg_rst_n`` rises, at which the port is idle after any access
+       handed over before the reset. It is then performed and acknowledged
+       with its own read data, so a write can take effect twice.
 
 Either reset leaves the block in load mode.
+
+Test mode
+---------
+
+With ``test_mode`` at 1 every reset synchronizer passes its raw reset. The
+scan tester uses this, and the block keeps working, with these differences:
+
+* The first ``clk`` edge that samples the hit ports is the first after
+  ``rst_n`` rises.
+* The port leaves reset as ``cfg_rst_n`` rises and can capture from the
+  third ``cfg_clk`` edge after the rise. The request flag of an access
+  captured before the reset falls at the third edge after its done rises or
+  after ``cfg_rst_n`` rises, whichever is later.
+* The compute side's copy of ``cfg_rst_n`` falls at the second ``clk`` edge
+  after ``cfg_rst_n`` falls and rises at the second edge after it rises, so
+  ``LOAD`` is held up to and including that edge. A ``CONTROL`` write
+  captured just before a short ``cfg_rst_n`` can therefore take effect, and
+  a pulse that falls between two ``clk`` edges does not set ``LOAD``.
+* The configuration side's copy of ``rst_n`` rises at the second
+  ``cfg_clk`` edge after ``rst_n`` rises.
 
 Where requests meet
 ===================
 
 The table gives the outcome wherever two requests can meet, or where their
-order would otherwise be open.
+order would otherwise be open. The last column names the testbench run that
+shows it. The handshake, output timing and SRAM pin checks run in every run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 28 52 20
 
    * - case
      - outcome
+     - run
    * - two register accesses
      - Cannot meet. The port serves one access at a time.
+     - every run
+   * - register access while the hits read the lane tables
+     - Cannot meet. In functional mode the register side never reaches the
+       macros, and a lane-table access is refused.
+     - ``load_mode``, ``withdrawn``, ``random``
    * - hit lookup and register access on a lane SRAM
      - Cannot meet. Each lane's SRAM is handed to the register side by its
        own registered copy of ``LOAD_ACTIVE``, and a table access waits until
        then.
+     - ``load_mode``, ``config_reset``
    * - write to ``THRESHOLD``, ``QUALITY_REJECT`` or ``PILEUP_SHIFT`` and a
        crossing that uses it
      - Cannot meet. The write is performed only while ``LOAD_ACTIVE`` is 1,
        when no functional crossing is in the pipeline.
-   * - write of 1 to a ``STATUS`` bit in the cycle of the event that sets it
-     - The event wins, and the bit stays set.
+     - ``load_mode``, ``random``
+   * - write of 1 to a ``STATUS`` bit at the edge where an event sets it
+     - The event wins, and the bit stays set. A stray or missing marker sets
+       ``MARKER_ERROR`` at the second ``clk`` edge after the edge that takes
+       in the marker, and a write performed one edge later clears it.
+     - ``markers``
    * - ``CONTROL.LOAD`` set in the middle of a crossing
      - A crossing that started functional completes with its frame. The
        crossing control sees ``LOAD`` two compute cycles late, so the
        crossing after the write can still be functional. Seen from the
-       host, which crossing is the last functional one is open, because the
-       port's latency is not fixed.
+       host, which crossing is the last functional one is free, because the
+       host does not see the edge at which its write is captured.
+     - ``load_mode``, ``withdrawn``
    * - ``CONTROL.LOAD`` cleared in the middle of a crossing
      - The crossing in progress started in load mode and sends no frame. The
        counter drops its alignment, and the next marker begins the first
        functional crossing (count 0).
+     - ``load_mode``, ``withdrawn``
    * - load-only access while ``LOAD`` is 0
      - Acknowledged without effect, a read returns 0, and
        ``REJECTED_ACCESS`` is set.
+     - ``load_mode``
    * - load-only access while ``LOAD`` is 1 and ``LOAD_ACTIVE`` is 0
      - Waits until ``LOAD_ACTIVE`` is 1, then is performed.
+     - ``config_reset``
+   * - request withdrawn before ``cfg_ack``
+     - As under `Withdrawing a request`_. Performed when captured, with a
+       ``cfg_ack`` pulse of one ``cfg_clk`` cycle, and a request raised
+       before that pulse takes it and is not performed.
+     - ``withdrawn``
    * - single stray marker, single missing marker
      - ``MARKER_ERROR`` is set and nothing else changes.
+     - ``markers``
    * - lasting marker slip
      - Realignment at the second stray marker in the same phase, as under
        `Crossing control`_. ``MARKER_ERROR`` and ``REALIGNED`` are both set.
+     - ``markers``
    * - ``rst_n`` alone in mid-traffic
      - As under `Compute reset`_. No frame is sent until you clear ``LOAD``,
        and a frame that was partly sent is cut.
+     - ``compute_reset``
+   * - ``rst_n`` at any point of the ``clk`` period while the lane SRAMs
+       serve hits, after a load whose last table access was a write
+     - The SRAM pins hold until the next ``clk`` edge. No stale write
+       reaches a macro, and the tables keep their content.
+     - ``compute_reset``
+   * - lane-table write and ``rst_n``
+     - The write is performed whole or not at all, and no other entry
+       changes, as under `Compute reset`_.
+     - ``compute_reset``
    * - ``rst_n`` alone in mid-access
      - As under `Compute reset`_. An access whose compute-side work ended
        before ``rst_n`` fell may still be acknowledged in the first cycles of
        the reset, with its own read data. A request that you still hold is
        captured again after the reset and performed then.
+     - ``compute_reset``
    * - ``rst_n`` while ``cfg_ack`` is high and you still hold the request
-     - ``cfg_ack`` falls at the third or fourth ``cfg_clk`` edge while
-       ``cfg_req`` is high. The request is captured again after the reset,
-       performed against the reset values and acknowledged again, so a read
-       returns the value after the reset and a write takes effect twice.
+     - ``cfg_ack`` falls at the third ``cfg_clk`` edge while ``cfg_req`` is
+       high. The request is captured again after the reset, performed
+       against the reset values and acknowledged again, so a read returns
+       the value after the reset and a write takes effect twice.
+     - ``compute_reset``
    * - access in the first cycle after ``rst_n`` ends
      - Captured once the configuration side stops seeing the compute reset,
        when the compute domain is already running. It is performed and
        acknowledged normally.
+     - ``compute_reset``, ``test_mode``
    * - hits in the cycles after ``rst_n`` ends
      - Ignored until the first ``clk`` edge that samples the hit ports, as
        under `Compute reset`_. The block is in load mode, so no hit gives a
-       frame until you clear ``LOAD``.
+       frame until you clear ``LOAD``. Markers from that edge on align the
+       counter.
+     - ``compute_reset``, ``test_mode``
    * - ``cfg_rst_n`` alone in mid-traffic
      - ``LOAD`` is set. Crossings that started functional complete with their
        frames, and no frame follows until you clear ``LOAD``.
+     - ``config_reset``, ``test_mode``
    * - ``cfg_rst_n`` alone in mid-access
      - Every access captured before the reset is performed with the held
        address and data, and its answer is dropped. A request that you still
        hold when the reset ends is captured and performed again, so a write
        can take effect twice.
+     - ``config_reset``, ``test_mode``
    * - ``cfg_rst_n`` while ``cfg_ack`` is high and you still hold the
        request
      - ``cfg_ack`` and ``cfg_rdata`` are 0 at once. The request is captured
        again after the reset and answered again.
-   * - ``CONTROL`` write completing while the compute side sees
-       ``cfg_rst_n``
-     - ``LOAD`` stays 1, because the reset copy holds it. The edges are
-       given under `Configuration reset`_.
+     - ``config_reset``
+   * - ``CONTROL`` write and ``cfg_rst_n``
+     - ``LOAD`` stays 1 for a write performed while the reset copy holds it,
+       which includes every write captured before ``cfg_rst_n`` rises. The
+       edges are given under `Configuration reset`_ and `Test mode`_.
+     - ``config_reset``, ``test_mode``
    * - access in the first cycle after ``cfg_rst_n`` ends
-     - Captured once the configuration side leaves reset and the compute side
-       has finished any access taken before the reset. The old access cannot
-       acknowledge it, so it is acknowledged with its own read data.
+     - Captured once the port leaves reset and is idle after any access
+       handed over before the reset. The old access cannot acknowledge it,
+       so it is acknowledged with its own read data.
+     - ``config_reset``, ``test_mode``
 
 North-edge pin order
 ====================

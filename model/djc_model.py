@@ -11,6 +11,22 @@ THRESHOLD_ENTRIES = 16
 LOAD_SETTLE_CYCLES = 24
 RANKED_CONES = 3
 
+# Hit-port cycles ignored after rst_n rises, without and with test_mode
+RELEASE_IGNORED_CYCLES = 2
+TEST_RELEASE_IGNORED_CYCLES = 0
+
+# Register port timing, in rising edges counted after the named event
+REGISTER_EDGES = 4          # clk, capture to done for a register access
+LANE_EDGES = 7              # clk, capture to done for a lane-table access
+ANSWER_EDGES = 3            # cfg_clk, done to cfg_ack and the request flag's fall
+IDLE_EDGES = 3              # cfg_clk, request flag's fall to the next capture
+DONE_FALL_EDGES = 3         # clk, request flag's fall to done's fall
+DONE_SEEN_EDGES = 2         # cfg_clk, done's fall to the port seeing it
+CONFIG_RELEASE_EDGES = 2    # cfg_clk, cfg_rst_n's rise to the port's release
+LOAD_HOLD_EDGES = 4         # clk, cfg_rst_n's rise to the last edge that holds LOAD
+TEST_CONFIG_RELEASE_EDGES = 0
+TEST_LOAD_HOLD_EDGES = 2
+
 CONTROL = 0x0000
 STATUS = 0x0001
 QUALITY_REJECT = 0x0002
@@ -95,6 +111,25 @@ def unpack_table_word(word):
     if offset & 0x100:
         offset -= 0x200
     return offset, (word >> 9) & 0xF, (word >> 13) & 1
+
+
+def load_only(write, address):
+    address &= 0xFFFF
+    if LANE_TABLE_BASE <= address < LANE_TABLE_BASE + LANES * LANE_TABLE_STRIDE:
+        return True
+    if not write:
+        return False
+    return address in (QUALITY_REJECT, PILEUP_SHIFT) or THRESHOLD_BASE <= address < THRESHOLD_BASE + THRESHOLD_ENTRIES
+
+
+def answer_edges(write, address, load, load_active):
+    """clk edges from capture to done, or None for an access that waits for LOAD_ACTIVE"""
+    if not load_only(write, address) or not load:
+        return REGISTER_EDGES
+    if not load_active:
+        return None
+    lane_page = LANE_TABLE_BASE <= address & 0xFFFF < LANE_TABLE_BASE + LANES * LANE_TABLE_STRIDE
+    return LANE_EDGES if lane_page else REGISTER_EDGES
 
 
 def threshold_word(delay, variance_limit, energy):
@@ -218,6 +253,9 @@ class Combiner:
         self.reset_compute()
 
     # Compute-domain reset
+    # The tables keep their content. A lane-table write that has reached the
+    # macros when rst_n falls completes at the next clk edge, and one that has
+    # not is not performed, so no entry is left half written.
     def reset_compute(self):
         self.load = True
         self.thresholds = [0] * THRESHOLD_ENTRIES

@@ -344,6 +344,24 @@ class RegisterMap(unittest.TestCase):
         self.assertEqual(combiner.access(False, djc.LANE_TABLE_BASE + 0x200 + 9), 0xBEEF)
 
 
+class RegisterPortTiming(unittest.TestCase):
+
+    def test_answer_edges(self):
+        print("\n  clk edges from capture to done for each kind of access", flush=True)
+        lane = djc.LANE_TABLE_BASE + djc.LANE_TABLE_STRIDE + 5
+        for write, address in ((False, djc.STATUS), (True, djc.CONTROL), (False, djc.THRESHOLD_BASE + 3),
+                               (False, djc.QUALITY_REJECT), (True, 0x0005)):
+            for load, load_active in ((False, False), (True, False), (True, True)):
+                self.assertEqual(djc.answer_edges(write, address, load, load_active), djc.REGISTER_EDGES)
+        for write, address in ((True, djc.THRESHOLD_BASE + 15), (True, djc.PILEUP_SHIFT), (False, lane)):
+            self.assertEqual(djc.answer_edges(write, address, False, False), djc.REGISTER_EDGES)
+            self.assertIsNone(djc.answer_edges(write, address, True, False))
+        self.assertEqual(djc.answer_edges(True, djc.QUALITY_REJECT, True, True), djc.REGISTER_EDGES)
+        self.assertEqual(djc.answer_edges(True, lane, True, True), djc.LANE_EDGES)
+        self.assertEqual(djc.answer_edges(False, djc.LANE_TABLE_BASE + 0x7FF, True, True), djc.LANE_EDGES)
+        self.assertEqual(djc.answer_edges(False, djc.LANE_TABLE_BASE + 0x800, True, False), djc.REGISTER_EDGES)
+
+
 class PackageParameter(unittest.TestCase):
 
     def test_num_cones_line(self):

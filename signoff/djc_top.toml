@@ -24,6 +24,7 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x16_c2_bm_bist.sv"]
 
 # Outputs that the cone count makes constant
 [[allow]]
