@@ -45,9 +45,16 @@ of the ranking costs about 2,000 cells, as the design review estimated.
 Decision
 ========
 
-Eight cones come nearest 33,000, but they leave ``frame_data[3]``, the top bit
-of the cone id, constant at 0, and the netlist may hold no constant output.
-``NUM_CONES`` is therefore 9, the nearest size without one. Run p6 placed it:
+Eight cones come nearest 33,000. ``NUM_CONES`` was first set to 9, on a rule
+that the netlist may hold no constant output: at 8 cones ``frame_data[3]``,
+the top bit of the cone id, is always 0. That rule was wrong, because
+sign-off's structure check accepts a constant output that the sign-off
+configuration lists with its reason, and the cone count is not raised to
+avoid one. The 9-cone layout was signed off (runs s1, s2 and c1) and then
+replaced: ``NUM_CONES`` is 8, and ``frame_data[3]`` is listed as an allowed
+constant output.
+
+Run p6 placed the 9-cone netlist:
 
 ::
 
@@ -57,8 +64,18 @@ of the cone id, constant at 0, and the netlist may hold no constant output.
    cell area:          762073 um2
    utilization:        59.1 %
 
-The sweep's 9-cone row predates the second kept copy of the weighting
-stage's outputs, which the fanout plan needs from 9 cones on. The netlist of
-the RTL as signed off has 35,585 logic cells and 5,744 flip-flops, and its die
-is 1851.36 x 925.68 um, 53.3% utilized at the floorplan.
+Run p8 placed the 8-cone netlist of the current RTL, with the flow's timing
+correlated to sign-off's (see "Runs"):
+
+::
+
+   worst setup slack:  -0.008 ns at the slow corner
+   total negative:     -0.015 ns at the slow corner
+   standard cells:     43391
+   cell area:          702864 um2
+   utilization:        58.9 %
+
+The netlist of the current RTL at 8 cones has 33,174 logic cells and 5,214
+flip-flops, within 0.2% of the sweep's 8-cone row, and its die is
+1797.60 x 898.80 um, 53.1% utilized at the floorplan.
 The count for 11 and 14 cones was not repeated with the final script.
