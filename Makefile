@@ -131,7 +131,7 @@ signoff: gds views pin-order $(BUILD_DIR)/power_sources.toml
 
 final-checks:
 	@passed=0; failed=0; \
-	for step in check-floorplan check-fanout scan-shift-final fourstate check-em; do \
+	for step in check-floorplan check-fanout scan-shift-final fourstate check-em check-views clock-figures; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
@@ -174,6 +174,7 @@ ci-flow: $(BUILD_DIR)/reports/3_place_timing.txt
 ci-early: early
 
 include flow/backend.mk
+include flow/views.mk
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -4,15 +4,15 @@ Design review
 
 The plan was reviewed before any design work, against the requirements
 alone, by working concrete cases through it. R1 to R12 come from the first
-review, and R13 and R14 from a second review of the plan. Each fix is in the
+review, R13 and R14 from a second review of the plan, and R15 to R17 from a
+review of the architecture as built. Each fix is in the
 documents "Delayed-jet timing combiner: specification" and "Delayed-jet
 timing combiner: ports and registers", in the form in which it was built.
 
 The bench runs named below are those of ``tb/djc_top_tb.sv``, and every one
-of them passes on the current RTL at 9 cones. The project's scripts pass on
+of them passes on the current RTL at 8 cones. The project's scripts pass on
 the placed and the final databases. The sign-off checks named below are
-those of the full sign-off run s1 on the final layout, in which every check
-of the design passed.
+those of the full sign-off run s3 on the final layout at 8 cones.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ of the design passed.
      - ``cfg_rdata`` and ``cfg_ack`` are ``cfg_clk`` registers, loaded on the
        edge where the returned done is seen.
      - bench runs ``load_mode``, ``random`` and ``config_reset`` (read-back),
-       and the output-timing check of every run. Sign-off timing of run s1
+       and the output-timing check of every run. Sign-off timing of run s3
        meets setup and hold in ``func`` and ``load`` at every corner, with
        the ``cfg_*`` ports held to their 12.5 ns budgets.
    * - R3
@@ -67,7 +67,7 @@ of the design passed.
        registered once. E and the table's R and Q (r and r*r) are
        Booth-recoded, with every select registered in kept copies.
      - ``scripts/check_fanout.tcl`` on the placed, repaired database and
-       on the final database of run s1 (24 sinks at most).
+       on the final database of run r4 (24 sinks at most).
    * - R5
      - Mode and control fields applied to each hit split a crossing. A switch
        to load mode, or a ``QUALITY_REJECT`` write, landed in a cycle set by
@@ -119,9 +119,9 @@ of the design passed.
        moment unit needs 7,000 to 9,600 cells and a cone with its share of
        the ranking about 2,000, so 12 cones give 37,000 to 40,000 cells.
      - medium
-     - The estimate is corrected. The first synthesis set ``NUM_CONES`` to
-       9 (35,203 logic cells), the nearest size to 33,000 cells without a
-       constant output (see R12). The RTL is parameterized for 8 to 14.
+     - The estimate is corrected. ``NUM_CONES`` is 8, the count nearest
+       33,000 cells (33,219 logic cells in the first synthesis, 33,174 for
+       the current RTL). The RTL is parameterized for 8 to 14.
      - the run record "NUM_CONES sweep at the first synthesis" (runs s1 to
        s4), and its counts under "Sizes and margins" in the
        specification
@@ -141,12 +141,13 @@ of the design passed.
        constant outputs.
      - low
      - The crossing count modulo 4 fills bits [47:46]. At 8 cones the top
-       bit of the cone id ([3]) could never be 1 either, so ``NUM_CONES`` is
-       9.
-     - every bench run compares bits [47:46], and every run but
-       ``saturation`` sends words naming cone 8, with bit [3] set. Sign-off's
-       structure check (no constant output) passes on the final netlist of
-       run s1.
+       bit of the cone id ([3]) is always 0. It is listed as an allowed
+       constant output with that reason, and the cone count is not raised
+       to avoid it.
+     - every bench run compares bits [47:46], and the runs that send table
+       words naming cones 8 to 15 check that those hits are dropped.
+       Sign-off's structure check passes on the final netlist of run s3
+       with ``frame_data[3]`` as the one listed constant output.
    * - R13
      - ``rst_n`` acting asynchronously inside the running configuration
        domain cleared ``cfg_ack`` at an arbitrary time, so it could change
@@ -159,7 +160,7 @@ of the design passed.
        at a rising edge of its own clock or at its own domain's reset), with
        ``compute_reset`` asserting ``rst_n`` away from both clocks' edges
        while ``cfg_ack`` is high. The sign-off crossings check passes on
-       the final netlist of run s1.
+       the final netlist of run s3.
    * - R14
      - ``cfg_rst_n`` acting asynchronously inside the running compute domain
        set the load bit at an arbitrary point of a cycle, so its readers
@@ -170,4 +171,44 @@ of the design passed.
        bit synchronously.
      - bench run ``config_reset``, and the output-timing check of every run.
        The sign-off crossings check passes on the final netlist of run
-       s1.
+       s3.
+   * - R15
+     - A compute reset in mid-traffic could write into a lane table. After a
+       table load whose last access was a write, the write select stayed at
+       1. A ``rst_n`` falling between ``clk`` edges set the lanes' load copy
+       and cleared their input valid and the table request at once, through
+       their asynchronous resets, so each macro's enable, write and address
+       pins switched away from a clock edge, in all four lanes together.
+     - high
+     - The load copy, the input valid and the table request take the
+       synchronized reset as data, and the write select clears when load
+       mode ends. Every macro pin changes only at a ``clk`` edge.
+     - bench run ``compute_reset``, which asserts ``rst_n`` in every 32nd of
+       the ``clk`` period with hits at the macros after a table write. The
+       bench's SRAM model flags any pin change away from a rising ``A_CLK``
+       edge while the macro is enabled. The run failed on the RTL before
+       the fix, and passes in RTL and in gate simulation (run record
+       "SRAM pins through a compute reset").
+   * - R16
+     - Figures and rules followed nine cones: the no-constant-output rule,
+       the fanout plan, the IR feed points, the clock-gate and kept-register
+       counts and the die. At 8 cones ``frame_data[3]`` has no launching
+       register, so neither its output budget nor the port skew rule
+       reaches it.
+     - medium
+     - ``frame_data[3]`` is listed as an allowed constant output, and the
+       interface specification says that it is 0 at 8 cones. The feed
+       points are generated again from the 8-cone floorplan, and every
+       derived figure is taken again at 8 cones.
+     - sign-off's structure and rebuilt checks in run s3, and
+       ``scripts/check_fanout.tcl`` on the placed and final databases at 8
+       cones (24 sinks at most)
+   * - R17
+     - The block's IR drop was held to the full 3% per rail from the chip's
+       feed points, while the chip grid's own drop above them adds to it.
+     - medium
+     - The block's share is 1.5% per rail, counted from the feed points,
+       and the chip's grid takes the other 1.5%. The specification and the
+       integration notes state the split, and the locked limits hold the
+       block to 1.5%.
+     - sign-off's IR-drop check in run s3

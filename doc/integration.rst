@@ -12,51 +12,124 @@ specification".
 Hand-off views
 ==============
 
-``make views pin-order`` builds every view from the final database
-(``build/djc_top/6_final.odb``) into ``build/djc_top/views/``.
+The views below are written from the final database
+(``build/djc_top/6_final.odb``). The LEF, the slow and fast timing models and
+the north-edge pin file are also committed in ``views/``, each with a first
+line that names its generator, and sign-off's rebuilt check holds the
+committed copies to the build (the timing models within 1%). The layout,
+netlist and parasitics stay build products.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - view
+     - file
+     - made by
+   * - layout
+     - ``build/djc_top/6_final.gds``, with the kit's cell and SRAM layouts
+       merged in
+     - ``make gds``
+   * - abstract
+     - ``views/djc_top.lef``
+     - ``make views views-commit``
+   * - timing models
+     - ``views/djc_top_slow.lib``, ``views/djc_top_fast.lib``, and
+       ``build/djc_top/views/djc_top_typical.lib``
+     - ``make views views-commit``, one openroad session a corner
+   * - netlist
+     - ``build/djc_top/views/djc_top.v``
+     - ``make views``
+   * - parasitics
+     - ``build/djc_top/views/djc_top_{slow,typical,fast}.spef``
+     - ``make views``
+   * - constraints
+     - ``build/djc_top/views/djc_top.sdc``
+     - ``make views``
+   * - north-edge pin order
+     - ``views/djc_top_north_pins.csv``
+     - ``make pin-order views-commit``, checked against the specified order
+       by ``scripts/pin_order_file.tcl``
+
+The abstract has every pin of the layout on its edge and layer, in the same
+order, and one obstruction over the core on each layer from Metal1 to
+TopMetal1. TopMetal2 is free.
+
+Each timing model is written with only its own corner loaded, from the
+final layout's extracted parasitics. The inputs keep the slew of their
+specified driver (``sg13g2_buf_4``) but not its delay, and the outputs are
+written without the block's own 20 fF load, so that you add your real
+drivers and loads at the chip level. The setup and hold arcs of the inputs
+carry the block's 5% derates. The clock-to-output arcs are nominal and take
+your own derates, like any cell.
+
+``make check-views`` checks the views as the chip uses them. It compares the
+abstract's pins and obstructions with the final layout, and it times each
+model in a small chip-level context that drives the ports with the budgets
+of the specification, against the block's own flat timing at the same
+corner. Run s3's views agree within 15 ps in every port group:
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-   * - layout
-     - ``build/djc_top/6_final.gds`` (``make gds``), with the kit's cell and
-       SRAM layouts merged in
-   * - abstract
-     - ``djc_top.lef``
-   * - timing models
-     - ``djc_top_slow.lib``, ``djc_top_typical.lib``, ``djc_top_fast.lib``,
-       each written in a session with only its own corner loaded
-   * - netlist
-     - ``djc_top.v``
-   * - parasitics
-     - ``djc_top_slow.spef``, ``djc_top_typical.spef``, ``djc_top_fast.spef``
-   * - constraints
-     - ``djc_top.sdc``
-   * - north-edge pin order
-     - ``djc_top_north_pins.csv``, read from the layout and checked against
-       the specified order by ``scripts/pin_order_file.tcl``
+   * - port group
+     - slow setup (ps)
+     - slow hold (ps)
+     - fast setup (ps)
+     - fast hold (ps)
+   * - hit inputs
+     - +13.4
+     - -14.3
+     - +10.8
+     - -11.7
+   * - frame outputs
+     - -12.6
+     - +13.2
+     - -11.4
+     - +10.7
+   * - register-port inputs
+     - +0.2
+     - -0.2
+     - +0.3
+     - -0.2
+   * - register-port outputs
+     - +0.3
+     - +0.3
+     - +0.2
+     - -0.1
+   * - scan inputs and outputs
+     - +10.9
+     - -14.9
+     - +10.5
+     - -12.0
+
+The differences are model slack less flat slack. The ``clk`` ports carry
+an offset of 10 to 15 ps, mostly because the context lumps the clock port's
+load into one capacitance.
 
 Outline and pins
 ================
 
 The die is a 2:1 rectangle sized from 53% starting utilization of the
-synthesized netlist with scan flip-flops and the four SRAMs. At nine cones it
-is 1851.36 x 925.68 um, with the core 20.16 um in from the east and west edges
-and 22.68 um in from the north and south edges.
+synthesized netlist with scan flip-flops and the four SRAMs. At eight cones
+it is 1797.60 x 898.80 um (1,615,683 um2), with the core 20.16 um in from the
+east and west edges and 22.68 um in from the north and south edges.
 
-The 183 hit and frame pins sit on the north edge on Metal4, 0.74 um wide, at a
-pitch of 4.0 um, centred on the die: pin i, counted from the west, has its
-centre at x = W/2 + (i - 91) * 4.0 um. The order is lane 0 (``hit_valid[0]``,
-then ``hit_data[0]`` to ``hit_data[31]``), lane 1, ``hit_crossing_start``,
-``frame_valid``, ``frame_start``, ``frame_data[0]`` to ``frame_data[47]``,
-lane 2 and lane 3. The link block's abutment follows this order.
+The 183 hit and frame pins sit on the north edge on Metal4, 0.74 um wide and
+1.0 um deep, at a pitch of 4.0 um, centred on the die. Pin i, counted from
+the west from 0, has its centre at x = 898.80 + (i - 91) x 4.0 um and
+y = 898.30 um, so the pins run from x = 534.80 to 1262.80 um. The order is
+lane 0 (``hit_valid[0]``, then ``hit_data[0]`` to ``hit_data[31]``), lane 1,
+``hit_crossing_start``, ``frame_valid``, ``frame_start``, ``frame_data[0]``
+to ``frame_data[47]``, lane 2 and lane 3. ``views/djc_top_north_pins.csv``
+lists every pin with its coordinates, and the link block's abutment follows
+it. ``frame_data[3]`` is tied to 0 at 8 cones.
 
-Every other pin is on the south edge, also on Metal4 at 4.0 um: ``clk`` at the
-centre line, the scan and test pins and ``rst_n`` to the west of it, and
-``cfg_clk``, ``cfg_rst_n`` and the register port to the east. No pin is on
-the east or west edge.
+Every other pin is on the south edge, also on Metal4 at 4.0 um, with its
+centre at y = 0.50 um: ``clk`` at x = 898.80 um, the scan and test pins and
+``rst_n`` to the west of it, and ``cfg_clk``, ``cfg_rst_n`` and the register
+port to the east. No pin is on the east or west edge. The abstract gives
+every pin's shape.
 
 Routing and power
 =================
@@ -74,23 +147,107 @@ every 50 um, alternating ``VSS`` and ``VDD`` (so 100 um for each rail, the
 first ``VSS`` strap 25 um above the south edge), with TopVia2 arrays at every
 crossing with a TopMetal1 strap of the same net. The block's IR-drop analysis
 feeds the grid at exactly those crossings (``signoff/djc_top.power.toml``,
-generated by ``scripts/power_sources.tcl``), so the block's static drop of at
-most 3% per rail is counted from them. The drop from the chip's supply pads to
-those crossings comes on top, and must be held within the chip's own share of
-the supply budget.
+generated by ``scripts/power_sources.tcl``), and the block's static drop is
+counted from them. The requirement of 3% per rail at the cells is split in
+two: the block holds its own drop, from the crossings to the cells, within
+1.5% per rail, and the chip's grid, from its supply pads to the crossings,
+must hold its drop within the other 1.5%. Sign-off run s3 reads a static drop of 0.101%
+(1.21 mV) inside the block at the workload's power of 42.6 mW, and the worst
+grid segment carries 14.9% of its DC current limit.
 
-Clocks and resets
-=================
+Clocks
+======
 
 ``clk`` (120.24 MHz) and ``cfg_clk`` (40 MHz) enter at the south edge and are
-asynchronous to each other. Each has its own tree inside the block. Both
-resets are asynchronous, active low, and must be held for at least three
-cycles of their own clock. ``test_mode`` bypasses the reset synchronizers.
+asynchronous to each other. Each has its own tree inside the block.
+``scripts/clock_figures.tcl`` (``make clock-figures``) measures the arrival
+at every clock pin of the final layout from the clock port's edge, midway
+between the early and late arrival, one corner a session. The figures of
+run r4 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock and sinks
+     - corner
+     - pins
+     - min (ns)
+     - mean (ns)
+     - max (ns)
+     - skew (ns)
+   * - ``clk`` registers
+     - slow
+     - 5,120
+     - 1.921
+     - 2.134
+     - 2.362
+     - 0.441
+   * - ``clk`` SRAM ``A_CLK``
+     - slow
+     - 4
+     - 2.082
+     - 2.115
+     - 2.146
+     - 0.064
+   * - ``cfg_clk`` registers
+     - slow
+     - 94
+     - 2.167
+     - 2.181
+     - 2.190
+     - 0.022
+   * - ``clk`` registers
+     - fast
+     - 5,120
+     - 0.837
+     - 0.931
+     - 1.020
+     - 0.183
+   * - ``clk`` SRAM ``A_CLK``
+     - fast
+     - 4
+     - 0.914
+     - 0.928
+     - 0.941
+     - 0.027
+   * - ``cfg_clk`` registers
+     - fast
+     - 94
+     - 0.896
+     - 0.911
+     - 0.920
+     - 0.024
+
+3,939 of the ``clk`` registers are behind the block's 62 clock gates. The
+skew within the ``clk`` registers is larger than the limit on port paths
+because the tree builder balances the gated branches coarsely. The 182
+registers on port paths are within 0.143 ns of their late mean at the slow
+corner (the flow's clock summary of the final database).
 
 Port budgets (hit inputs 3.3 ns, frame outputs 3.7 ns, register port 12.5 ns
 on ``cfg_clk``) count from the mean clock arrival at the block's registers.
-The timing models carry the insertion delay of the block's trees, so the chip
-balances its clocks against the models' arcs, not against the pins.
+The timing models carry the insertion delay of the block's trees, so balance
+the chip's clocks against the models' arcs, not against the pins.
+
+Resets
+======
+
+Both resets are asynchronous and active low, and each is released through a
+reset synchronizer on its own clock. Hold each for at least three cycles of
+its own clock. Each domain can be reset alone:
+
+* ``rst_n`` alone resets the compute domain. The frame outputs are 0 at
+  once, the block returns to load mode, and the lane tables keep their
+  content. A lane-table write already at the macros completes whole, and
+  every SRAM pin changes only at a ``clk`` edge. The configuration side
+  drops ``cfg_ack`` from the third ``cfg_clk`` edge and captures nothing
+  until the fifth edge after ``rst_n`` rises.
+* ``cfg_rst_n`` alone resets the register port. ``cfg_ack`` and
+  ``cfg_rdata`` are 0 at once, the compute domain keeps running, and
+  ``CONTROL.LOAD`` is set, so no frame follows until you clear it.
+
+The exact edges are in the interface specification's section "Resets".
+``test_mode`` at 1 bypasses every reset synchronizer, for the scan tester.
 
 Scan
 ====
@@ -99,3 +256,22 @@ There are eight chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold
 the ``clk`` registers and chain 7 the ``cfg_clk`` registers, so no chain mixes
 clock domains. Shift at 20 MHz on both clocks with ``scan_en`` and
 ``test_mode`` at 1. The SRAMs are not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+   * - 0, 1, 3, 5
+     - ``clk``
+     - 731
+   * - 2, 4, 6
+     - ``clk``
+     - 732
+   * - 7
+     - ``cfg_clk``
+     - 94
+
+The scan input and output budgets are 20% of the shift period, counted from
+the mean clock arrival. The chains hold 5,214 flip-flops in all.

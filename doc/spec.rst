@@ -14,7 +14,7 @@ bunch crossing.
 Every compute cycle the link block to the north delivers up to four hits,
 one on each lane. Each lane looks its hit up in its own mapping table (an
 SRAM), calibrates the hit time and forms the moments E, E*t and E*t*t. A
-crossbar sums the moments of all lanes into nine cone accumulators over the
+crossbar sums the moments of all lanes into eight cone accumulators over the
 three cycles of a crossing, while the region sum collects the ET of every
 accepted hit. At the end of the crossing the accumulators are copied into
 snapshot banks, the three most energetic cones are ranked, and a shared
@@ -31,10 +31,9 @@ Units
 =====
 
 Each module is in its own file under ``rtl/``. ``NUM_CONES`` is set in
-``rtl/djc_pkg.sv`` and is 9, the size nearest 33,000 cells at the first
-synthesis without a constant output (see `Sizes and margins`_). The RTL is
-parameterized for 8 to 14 cones, but the fanout plan below has been checked
-at 9 only.
+``rtl/djc_pkg.sv`` and is 8, the size nearest 33,000 cells at the first
+synthesis (see `Sizes and margins`_). The RTL is parameterized for 8 to 14
+cones, and the fanout plan below has been checked at 8 and 9.
 
 .. list-table::
    :header-rows: 1
@@ -54,10 +53,10 @@ at 9 only.
      - ``djc_weight``
      - 4
      - E*t in W1, E*t*t formed as (E*t)*t in W2, one output copy for every
-       eight cones or part of eight (two at 9 cones)
+       eight cones or part of eight (one at 8 cones)
    * - cone accumulator
      - ``djc_cone``
-     - 9
+     - 8
      - cone-id match for each lane, 4-lane carry-save compression, 14, 22
        and 30-bit accumulators, snapshot bank with two compare copies of
        the energy
@@ -144,7 +143,7 @@ every crossing at once, and the ``LATENCY`` value in ``INFO`` with it.
      - accumulate (phase 0 loads, phase 1 adds, phase 2 writes the snapshot)
    * - 9
      - R1
-     - pairwise energy compares, ``NUM_CONES * (NUM_CONES - 1) / 2`` (36)
+     - pairwise energy compares, ``NUM_CONES * (NUM_CONES - 1) / 2`` (28)
    * - 10
      - SEL
      - rank one-hots and three selects into the hold register
@@ -329,8 +328,8 @@ Clock gating
 ============
 
 Every gate is a ``djc_clock_gate`` (``sg13g2_slgcp_1``), whose test enable is
-``scan_en``, so it passes the clock in scan shift. The netlist holds 64 of
-them.
+``scan_en``, so it passes the clock in scan shift. The netlist holds 62 of
+them at 8 cones.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +382,7 @@ No register other than the reset synchronizers may drive more than 24 sinks
 after placement-based repair, where a sink is a cell input reached through
 buffers, inverters and delay cells alone. Every broadcast that would exceed
 it is split in the RTL rather than left to the repairer. The table gives the
-design as built at 9 cones.
+design as built at 8 cones.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +394,7 @@ design as built at 9 cones.
    * - cone clear
      - the phase-0 clear selects 66 accumulator bits in each cone
      - a register tree from the crossing's W1 flag, kept trunks at W2 with
-       at most 16 leaves each (three trunks for the 36 leaves at 9 cones),
+       at most 16 leaves each (two trunks for the 32 leaves at 8 cones),
        and four kept leaves per cone at XB, each clearing about 17 feedback
        bits (the fourth also enables the accumulator clock gate)
    * - region clear
@@ -411,8 +410,8 @@ design as built at 9 cones.
        for the high 10
    * - W2 outputs
      - one copy per lane would reach every cone
-     - one kept copy for every eight cones or part of eight, so two at 9
-       cones, one for cones 0 to 4 and one for cones 5 to 8
+     - one kept copy for every eight cones or part of eight, so one at 8
+       cones (two from 9 cones on)
    * - energy snapshot
      - every pairwise compare and the rank selects
      - a main copy for the rank selects and two kept copies for the
@@ -451,7 +450,7 @@ design as built at 9 cones.
 Synthesis keeps the replicas through their ``(* keep *)`` attribute. A keep
 on a wire alone did not stop Yosys from merging equal registers, so the
 synthesis script also puts the attribute on every cell that drives a kept
-wire. The current synthesis report counts 1,172 kept registers. The register
+wire. The synthesis report at 8 cones counts 889 kept registers. The register
 fanout script (``scripts/check_fanout.tcl``) checks the placed and repaired
 database, as listed under `Verification`_.
 
@@ -495,12 +494,12 @@ chip.
 The chip feeds the block from TopMetal2 straps that run east to west every
 50 um, alternating ``VSS`` and ``VDD``, so each rail is fed every 100 um. The
 IR-drop analysis feeds the grid where such a strap crosses a TopMetal1 strap
-of its own net. The static drops of the block and the chip add, so the limit
-of 3% per rail is shared out with the chip level. The block's analysis
-measures only the drop inside the block, from those feed points, and holds it
-to 3%. The drop of the chip's grid above the feed points is the chip level's
-share. The grid currents are held to the technology LEF's DC current
-densities.
+of its own net. The static drops of the block and the chip add at the cells,
+so the requirement of 3% per rail is split in two equal shares. The block's
+analysis measures only the drop inside the block, from those feed points,
+and holds it to 1.5% per rail. The chip's grid, from its supply pads to the
+feed points, must keep its own drop within the other 1.5%. The grid currents
+are held to the technology LEF's DC current densities.
 
 The clock tree has at most 8 sinks on a leaf. Registers on port paths stay
 within 500 ps of the mean arrival. The SRAM clock pins may be clocked earlier
@@ -513,7 +512,7 @@ Sizes and margins
 The floorplan script derives the outline from the synthesized netlist with
 scan, by the formulas below. The estimates are the plan's, made before any
 synthesis. The measured column is read from the synthesis and floorplan
-reports of the current RTL at 9 cones. Logic cells are the standard cells
+reports of the current RTL at 8 cones. Logic cells are the standard cells
 less buffers, tie cells and inverters that only feed other inverters.
 
 .. list-table::
@@ -527,15 +526,15 @@ less buffers, tie cells and inverters that only feed other inverters.
    * - logic cells N
      - from synthesis
      - 33,000
-     - 35,585
+     - 33,174
    * - flip-flops F
      - from synthesis
      - about 6,000
-     - 5,744
+     - 5,214
    * - standard-cell area A_std
      - F x 63.5 um2 + (N - F) x a
      - about 650,000 um2
-     - 668,663 um2 (a = 10.2 um2)
+     - 616,422 um2 (a = 10.2 um2)
    * - macro area A_mac
      - 4 x 236.8 x 191.34 um
      - 181,237 um2
@@ -543,25 +542,25 @@ less buffers, tie cells and inverters that only feed other inverters.
    * - core area A_core
      - (A_std + A_mac) / 0.53
      - about 1.57 mm2
-     - 1,603,585 um2
+     - 1,505,017 um2
    * - core height h
      - solves (2h + 2m) x h = A_core, core margin m = 20 um
      - about 876 um
-     - 885.5 um
+     - 857.5 um
    * - die (outline)
      - (2h + 4m) x (h + 2m), height rounded up to 1.68 um, exactly 2:1
      - about 1,831 x 916 um
-     - 1,851.36 x 925.68 um
+     - 1,797.60 x 898.80 um
    * - core as placed
      - die less the margin m, each edge moved inward onto the 0.48 um site
        and 3.78 um row grid
      -
-     - (20.16, 22.68) to (1,831.20, 903.42) um, 1,595,055 um2, 233 rows
+     - (20.16, 22.68) to (1,777.44, 876.96) um, 1,501,209 um2, 226 rows
    * - utilization
      - (A_std + A_mac) / core as placed
      - 53%
-     - 53.3% at the floorplan, 59.1% after placement (46,757 standard
-       cells, run p6)
+     - 53.1% at the floorplan, 58.9% after placement (43,391 standard
+       cells, run p8)
 
 The flip-flop area is that of ``sg13g2_sdfrbpq_1`` (63.5 um2), which the
 floorplan script also counts for plain flip-flops, because scan replacement
@@ -571,9 +570,11 @@ full-adder cell, so the adders are built from XOR2 gates, which pulls the
 mean up. The die height is rounded to 1.68 um so that both die edges fall on
 the 0.48 um and 0.42 um routing track grids.
 
-At RTL freeze the outline becomes a goal on ``die_area_um2`` of at most
-1,713,767 um2. The die of 1,851.36 x 925.68 um covers 1,713,766.92 um2, and
-the goal is that product rounded up to the next whole square micrometre.
+The locked limits hold the outline as a goal on ``die_area_um2`` of at most
+1,650,000 um2: the 2:1 die that 53% starting utilization gives at 8 cones in
+the first synthesis (about 1,798 x 899 um), with about 2% for the netlist's
+growth. The die of 1,797.60 x 898.80 um covers 1,615,682.88 um2, 2.1% below
+the goal.
 
 ``NUM_CONES`` was set at the first synthesis. The counts below are the
 run record "NUM_CONES sweep at the first synthesis" (runs s1 to s4), made
@@ -610,21 +611,22 @@ with the flow's synthesis script and counted in the same way.
      - 1,948.8 x 974.4 um
 
 Each cone adds about 1,950 to 2,300 logic cells, against the plan's estimate
-of about 2,000 for a cone with its share of the ranking. At 8 cones, the
-smallest count that the requirements accept, no cone id reaches 8, so the top
-bit of the cone id (``frame_data[3]``) would be a constant output, which the
-netlist may not hold. ``NUM_CONES`` is therefore 9, the nearest size to
-33,000 cells without a constant output. The current RTL at 9 cones
-synthesizes to more than the sweep's count (35,585 logic cells and 5,744
-flip-flops), and the die above is sized from the current netlist.
+of about 2,000 for a cone with its share of the ranking. ``NUM_CONES`` is 8,
+the count nearest 33,000 cells and the smallest that the requirements accept.
+No cone id then reaches 8, so the top bit of the cone id (``frame_data[3]``)
+is always 0. Sign-off's structure check accepts this constant output because
+it is listed in the sign-off configuration with that reason. The cone count
+is never raised only to avoid a constant output. The current RTL at 8 cones
+synthesizes to 33,174 logic cells and 5,214 flip-flops, within 0.2% of the
+sweep's count, and the die above is sized from it.
 
 The north edge sets a second lower bound on the die width. The 183 pins span
 182 x 4.0 = 728 um around the centre line. Each side also needs the core
 margin m, two macros of 236.8 um, the gap g between them and the 20 um halo,
 so the die must be at least 728 + 2 x (m + 473.6 + g + 20) um wide. With m and
-g at 20 um that is 1,795.2 um, which leaves 56.16 um at the measured width. If
-the cell area shrinks, this bound sets the width and the utilization falls
-below 53%.
+g at 20 um that is 1,795.2 um, which leaves 2.4 um at the measured width. If
+the cell area shrinks further, this bound sets the width and the utilization
+falls below 53%.
 
 Timing budgets
 ==============
@@ -684,14 +686,14 @@ clock domains, and no chain ends on the first stage of a synchronizer.
 the clock while ``scan_en`` is high. The SRAMs are not scanned. Scan
 flip-flops and clock gates are in the netlist from the first placement,
 because they cost about 0.2 ns on each path and 11 to 13% of the area. In the
-current placed database chains 0 to 5 hold 807 flip-flops each, chain 6
-holds 808 and chain 7 holds 94, 5,744 in all.
+current placed database chains 0, 1, 3 and 5 hold 731 flip-flops each,
+chains 2, 4 and 6 hold 732, and chain 7 holds 94, 5,214 in all.
 
 Verification
 ============
 
 The reference model in ``model/`` defines every bit. Its unit tests
-(``model/test_djc_model.py``, 25 tests) check the table ends, the reciprocal
+(``model/test_djc_model.py``, 26 tests) check the table ends, the reciprocal
 never falling below 1/E, the exact single-hit results, the error bounds that
 the interface specification states, and the register and crossing rules.
 
@@ -700,8 +702,11 @@ Testbench runs
 
 The testbench (``tb/djc_top_tb.sv``) replays vectors that the model
 generates (``tests/cases/generate.py`` and its output in ``tests/cases/``).
-Each run is selected by a plusarg, and the ten runs together take under
-40 s.
+Each run is selected by a plusarg, and the twelve runs together take under
+40 s. The lane SRAMs are simulated by the bench's own model
+(``tb/models/``), which reads and writes as the kit's model does and raises
+an error when an enable, write, read or address pin changes away from a
+rising ``A_CLK`` edge while the macro is enabled.
 
 .. list-table::
    :header-rows: 1
@@ -736,7 +741,9 @@ Each run is selected by a plusarg, and the ten runs together take under
      - ``rst_n`` alone in mid-traffic, during a frame and with ``cfg_ack``
        high, writes and reads held through a reset, a short pulse, a
        request raised as the reset ends, an access in the first cycle after
-       it
+       it, and ``rst_n`` asserted in every 32nd of the ``clk`` period with
+       hits at the macros after a table write, and table writes cut at 16
+       delays
    * - ``+test=config_reset``
      - ``cfg_rst_n`` alone in mid-traffic and at each point of the
        handshake, a load-only write waiting for ``LOAD_ACTIVE``, a
@@ -744,6 +751,13 @@ Each run is selected by a plusarg, and the ten runs together take under
        first cycle after it
    * - ``+test=random``
      - random tables, settings and traffic, reloaded twice
+   * - ``+test=withdrawn``
+     - register requests lowered before and after their capture edge, and a
+       new request raised before the old answer ends
+   * - ``+test=test_mode``
+     - ``test_mode`` at 1, with ``rst_n`` and ``cfg_rst_n`` acting on the
+       registers directly, their release timing, the ``cfg_ack`` edges after
+       each reset, and a CONTROL write cut by a short ``cfg_rst_n``
 
 Every run makes these checks:
 
@@ -766,7 +780,9 @@ Every run makes these checks:
   ``cfg_rdata`` are 0 at once when ``cfg_rst_n`` falls.
 
 ``compute_reset`` also fails unless it has asserted ``rst_n`` away from both
-clocks' edges once during a frame and once with ``cfg_ack`` high. The limits
+clocks' edges once during a frame and once with ``cfg_ack`` high, in every
+eighth of the ``clk`` period, and at least 16 times with hits at the macros
+after a table write. The limits
 hold ``hits_per_cycle`` at 4.0 or more, ``frames_per_crossing`` at exactly
 1.0, ``latency_cycles`` at 18 or less and ``latency_spread_cycles`` at 0.
 
@@ -775,17 +791,17 @@ hold ``hits_per_cycle`` at 4.0 or more, ``frames_per_crossing`` at exactly
    :widths: 40 60
 
    * - run
-     - result on the current RTL at 9 cones
+     - result on the current RTL at 8 cones
    * - ``signoff run signoff/djc_top.toml --only
        lock,design,bench,coverage,mutants``, as in CI
      - every bench run passes, ``hits_per_cycle`` 4.0,
        ``frames_per_crossing`` 1.0, ``latency_cycles`` 16,
-       ``latency_spread_cycles`` 0. 29 of 30 mutants caught over all
-       modules (96.7%) and 19 of 20 in control logic (95%). 99.7% of lines
-       and 98.9% of branches covered.
+       ``latency_spread_cycles`` 0. 30 of 30 mutants caught over all
+       modules and 20 of 20 in control logic (run m1). 100% of lines and
+       of branches covered.
    * - the same with ``--seed 2``, without coverage
-     - 28 of 30 caught over all modules (93.3%, two set aside by rule and
-       redrawn) and 19 of 20 in control logic (95%)
+     - 29 of 30 caught over all modules (96.7%) and 19 of 20 in control
+       logic (95%), run m2
 
 Project scripts
 ---------------
@@ -794,10 +810,12 @@ The project's own scripts cover what ``signoff`` does not measure. Each fails
 on a missing tool, file or report section. ``make checks`` runs the first
 four on the current placed database. ``make signoff`` runs the sign-off
 command and then ``make final-checks``, which repeats those four, with the
-scan shift on the final layout, and adds the grid current check.
-Sign-off's fault check damages copies of the database with the scripts in
-``tests/faults/`` (merged replicas, a turned macro, two swapped north pins)
-and requires the fanout, floorplan and pin order checks to fail on them.
+scan shift on the final layout, and adds the grid current check, the view
+check and the clock figures. Sign-off's fault check damages copies of the
+database and the views with the scripts in ``tests/faults/`` (merged
+replicas, a turned macro, two swapped north pins, a moved abstract pin and
+a shifted timing arc) and requires the fanout, floorplan, pin order and view
+checks to fail on them.
 
 .. list-table::
    :header-rows: 1
@@ -805,7 +823,7 @@ and requires the fanout, floorplan and pin order checks to fail on them.
 
    * - script
      - covers
-     - result (placed database, or the final layout of run s1)
+     - result (placed database, or the final layout of run r4)
    * - ``scripts/check_fanout.tcl``
      - sinks of every register output through buffers, inverters and delay
        cells, against the limit of 24, with the reset synchronizers listed
@@ -817,7 +835,7 @@ and requires the fanout, floorplan and pin order checks to fail on them.
        north-edge pin order and positions, pin sides, top routing layer,
        every flip-flop a scan flip-flop, eight chains of one domain each,
        chain ends, flip-flops off the chains
-     - pass, 53.3% at the floorplan, 59.1% placed
+     - pass, 53.1% at the floorplan, 58.9% placed
    * - ``scripts/fourstate.sh``
      - an Icarus simulation of the RTL with the kit's SRAM and clock gate
        models from an all-unknown start, with table loading, traffic, a
@@ -829,26 +847,37 @@ and requires the fanout, floorplan and pin order checks to fail on them.
      - the placed netlist simulated in Verilator, a pattern shifted through
        all eight chains at 20 MHz, each chain's measured length compared
        with the database, no inversion and one clock per chain
-     - pass, 8 chains, 5,744 flip-flops
+     - pass, 8 chains, 5,214 flip-flops
    * - ``scripts/check_em.tcl``
      - every grid segment current of sign-off's IR-drop analysis against
        the technology LEF's ``DCCURRENTDENSITY``, each wire taken at the
        narrowest width of its rail on that layer and each via at the fewest
        cuts of its rail on that cut layer, so no limit is larger than the
        real one
-     - pass on run s1, worst segment at 15.2% of its limit
+     - pass on run s3, worst segment at 14.9% of its limit
    * - ``scripts/pin_order_file.tcl``
      - the north-edge pin order file of the hand-off, read from the final
        layout, with every pin checked against the order, the 4.0 um pitch,
        the north edge and Metal4
-     - pass on the final layout of run s1, 183 pins
+     - pass on the final layout of run r4, 183 pins
    * - ``scripts/power_sources.tcl``
      - the IR-drop feed points, generated from the floorplan where the
        chip's TopMetal2 straps (every 50 um, alternating ``VSS`` and
        ``VDD``, so 100 um for each rail) cross the block's TopMetal1 straps
        of the same net, written to ``signoff/djc_top.power.toml``
-     - generated from the 9-cone floorplan; 216 points a rail. Run s1's
-       static drop is 0.119% at worst.
+     - generated from the 8-cone floorplan; 216 points on ``VSS`` and 207
+       on ``VDD``. Run s3's static drop is 0.101% (1.21 mV) at worst.
+   * - ``scripts/check_views.tcl``
+     - the hand-off abstract's pins, sides, layers, order and obstructions
+       against the final layout, and the slow and fast timing models, each
+       in a chip-level context with the specified port budgets, against the
+       block's flat timing at that corner, per port group, within 20 ps
+     - pass on the final layout of run r4, every group within 15 ps
+   * - ``scripts/clock_figures.tcl``
+     - insertion delay and skew of the ``clk`` and ``cfg_clk`` trees at the
+       slow and fast corners, registers and SRAM clock pins apart
+     - on run r4, ``clk`` registers 2.134 ns mean and 0.441 ns skew at the
+       slow corner
 
 The design is one flat level, so no flat timing script across a hierarchy is
 needed.
@@ -862,37 +891,22 @@ Weaknesses and open points
 
    * - item
      - status
-   * - mutant 12 of seed 1: ``cfg_port.done_sync.first_stage`` never
+   * - mutant 3 of seed 2: ``crossing.last_phase`` never reset
+     - The register matters only while the phase counter is not aligned,
+       when no crossing is functional, and alignment loads it with the
+       same value in both designs (run record "Mutants at eight cones").
+       The argument rests on a probe and on reading the RTL, not on a
+       proof.
+   * - mutant 96 of seed 2: ``g_lane[1].lane_input.cal_accept`` never
        reset
-     - After ``cfg_rst_n`` the stale first stage acknowledges the next
-       access one ``cfg_clk`` cycle earlier, with the same data. The
-       specification leaves the time from request to acknowledge open, so
-       no test can catch it.
-   * - mutant 105 of seed 1: ``regs.config_reset_sync.first_stage`` stuck
-       at 1
-     - The compute side's copy of ``cfg_rst_n`` releases one ``clk`` edge
-       early. Only a ``CONTROL`` write captured just before a ``cfg_rst_n``
-       pulse shorter than one ``clk`` period, and performed on the fourth
-       ``clk`` edge after the release, shows it, and the specification
-       leaves the outcome at that edge open.
-   * - mutant 9 of seed 2: ``regs.config_reset_sync.first_stage`` stuck
-       at 1
-     - the same fault as mutant 105 of seed 1
-   * - seed 2 survivor: ``crossing.last_phase`` never reset
-     - not yet analysed
-   * - seed 2 survivor: ``g_lane[1].lane_input.cal_accept`` never reset
-     - not yet analysed
-   * - lines not covered
-     - The branch of the register file that marks a request withdrawn
-       before its answer is never reached, and neither is the
-       ``test_mode`` bypass of the reset synchronizer.
-   * - first routed database
-     - Sign-off's timing of run r1 met setup by 0.329 ns and hold by
-       0.017 ns in every mode at every corner. Its electrical check found
-       five ``A_DOUT`` pins over 64 fF, which led to the placement of the
-       read registers given under `Floorplan`_.
-   * - thin margins on the final layout
-     - Run s1 meets setup at the slow corner by 0.033 ns, on lane 3's
-       weighting stage W2, and hold by 0.009 ns, at the removal check of
-       ``rst_n`` at a reset synchronizer in shift mode at the fast corner.
-       The register fanout is exactly at its limit of 24.
+     - The flag differs only from the reset's fall to the next ``clk``
+       edge, while its one control load is held in reset. The argument
+       rests on a probe and on reading the RTL, not on a proof.
+   * - cone accumulator placement
+     - The placer spreads each cone's accumulator over about 900 um in
+       bit slices, because the lanes' broadcast and the rank unit's
+       selects join equal bits of all cones. The carry chain of the 30-bit
+       ``E*t*t`` sum then crosses the block, and it is the worst setup path
+       at every stage. The ECO stage buffers its single-size gates.
+   * - register fanout
+     - exactly at its limit of 24 on the final layout

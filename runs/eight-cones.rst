@@ -44,12 +44,15 @@ factor is now taken from nominal.
      - +0.0131
    * - r4, 8 cones (final)
      - +0.060
-     - see s3
+     - +0.0597
      - +0.026
-     - see s3
+     - +0.0255
 
-Run r3's sign-off figures come from ``signoff run --only
-slack,clocks,electrical`` on its final database::
+The flow's figures are the final stage's, on its own extraction of the
+final database, and sign-off's are the worst over its modes at the slow
+(setup) and fast (hold) corners. Run r4's sign-off figures are those of the
+full run s3. Run r3's come from ``signoff run --only slack,clocks,electrical``
+on its final database::
 
    FAIL  slack        61 of 63 items passed, 95 s
            fail setup/func/slow_1p08V_125C: -0.064776 ns (at least 0), crossing.clear_leaf[14]$_DFF_PN0_/Q to g_cone[3].accumulator.sum_t2[29]$_DFF_P_/D; 2 of 10602 endpoints miss, by 0.1286 ns in all

@@ -7,11 +7,15 @@ Timing is at the slow corner (1.08 V, 125 C) with the 5% derates and the
 250 ps setup uncertainty of the functional constraints, and hold at the fast
 corner. Before the clock tree, clocks are ideal and parasitics are estimated
 from placement. Area is the standard-cell area without the four SRAMs
-(181,237 um2). An empty cell means the figure was not taken in that run. Rows r1 and r2
-give the flow's own timing; s1 gives sign-off's, on its own extraction.
+(181,237 um2). An empty cell means the figure was not taken in that run. Rows p, r
+and x give the flow's own timing, and rows s and c sign-off's. From run p7 on
+the flow extracts and times its corners as sign-off does.
 
 The RTL is frozen from run s1 on: a later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+report, a review or a failing test, named in its commit. Two changes came
+after the freeze, both from the review of the as-built architecture (R15
+and R16 in the design review): ``NUM_CONES`` from 9 to 8, and the synchronous
+reset of the signals that reach the SRAM pins.
 
 .. list-table::
    :header-rows: 1
@@ -29,21 +33,21 @@ report, a review or a failing test, named in its commit.
    * - s1 to s6
      - 8 to 14
      - synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - `NUM_CONES sweep <synth-cones.rst>`_
    * - p1
      - 8
      - placement
      - -1.461
      - -11.4
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 683,880
      - `Placement repair <place-repair.rst>`_
    * - p2
@@ -51,9 +55,9 @@ report, a review or a failing test, named in its commit.
      - placement
      - -1.267
      - -59.5
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 704,332
      - `Placement repair <place-repair.rst>`_
    * - p3
@@ -62,8 +66,8 @@ report, a review or a failing test, named in its commit.
      - -0.024
      - -0.047
      - -0.066
-     - 
-     - 
+     -
+     -
      - 702,265
      - `Placement repair <place-repair.rst>`_
    * - p4
@@ -72,8 +76,8 @@ report, a review or a failing test, named in its commit.
      - -0.181
      - -0.758
      - -0.095
-     - 
-     - 
+     -
+     -
      - 705,328
      - `Placement repair <place-repair.rst>`_
    * - p5
@@ -82,8 +86,8 @@ report, a review or a failing test, named in its commit.
      - +0.074
      - 0
      - -0.095
-     - 
-     - 
+     -
+     -
      - 705,357
      - `Placement repair <place-repair.rst>`_
    * - p6
@@ -92,8 +96,8 @@ report, a review or a failing test, named in its commit.
      - +0.067
      - 0
      - -0.089
-     - 
-     - 
+     -
+     -
      - 762,073
      - `NUM_CONES sweep <synth-cones.rst>`_
    * - x1
@@ -102,9 +106,9 @@ report, a review or a failing test, named in its commit.
      - +0.061
      - 0
      - -0.073
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - `Explicit prefix adders <prefix-adders.rst>`_
    * - r1
      - 9
@@ -114,17 +118,17 @@ report, a review or a failing test, named in its commit.
      - +0.009
      - 0
      - 0
-     - 
+     -
      - `First routed runs <route.rst>`_
    * - r2
      - 9
      - ECO, GDS
      - -0.264
-     - 
+     -
      - +0.030
      - 0
      - 0
-     - 
+     -
      - `First routed runs <route.rst>`_
    * - s1
      - 9
@@ -156,3 +160,103 @@ report, a review or a failing test, named in its commit.
      - 0
      - 871,378
      - `Full sign-off, run s1 <signoff-s1.rst>`_
+   * - m1
+     - 8
+     - mutants, first draw: 30 of 30, 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Mutants at eight cones <mutants.rst>`_
+   * - m2
+     - 8
+     - mutants, --seed 2: 29 of 30, 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Mutants at eight cones <mutants.rst>`_
+   * - p7
+     - 8
+     - placement
+     - -0.708
+     - -2.412
+     - -0.069
+     -
+     -
+     - 702,864
+     - `Closure at eight cones <eight-cones.rst>`_
+   * - p8
+     - 8
+     - placement
+     - -0.008
+     - -0.015
+     - -0.069
+     -
+     -
+     - 702,864
+     - `Closure at eight cones <eight-cones.rst>`_
+   * - x2a
+     - 8
+     - placement, ABC target 6,500 ps
+     - -0.008
+     - -0.015
+     - -0.069
+     -
+     -
+     - 702,610
+     - `Closure at eight cones <eight-cones.rst>`_
+   * - x2b
+     - 8
+     - placement, ABC target 4,500 ps
+     - -0.201
+     - -0.603
+     - -0.075
+     -
+     -
+     - 702,868
+     - `Closure at eight cones <eight-cones.rst>`_
+   * - r3
+     - 8
+     - ECO, GDS
+     - -0.065
+     - -0.129
+     - +0.015
+     - 0
+     - 0
+     -
+     - `Closure at eight cones <eight-cones.rst>`_
+   * - r4
+     - 8
+     - ECO, GDS
+     - +0.060
+     - 0
+     - +0.026
+     - 0
+     - 0
+     -
+     - `Closure at eight cones <eight-cones.rst>`_
+   * - s3
+     - 8
+     - full sign-off of r4, with --record
+     - +0.060
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 802,685
+     - `Full sign-off, run s3 <signoff-s3.rst>`_
+   * - s3b
+     - 8
+     - fault check of r4
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Full sign-off, run s3 <signoff-s3.rst>`_

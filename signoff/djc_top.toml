@@ -67,6 +67,23 @@ reason = "holding registers stay stable while the request or done flag is high; 
 committed = "signoff/djc_top.power.toml"
 built = "build/djc_top/power_sources.toml"
 
+# Hand-off views committed under views/ (make views-commit)
+[[rebuilt]]
+committed = "views/djc_top.lef"
+built = "build/djc_top/views/djc_top.lef"
+
+[[rebuilt]]
+committed = "views/djc_top_slow.lib"
+built = "build/djc_top/views/djc_top_slow.lib"
+
+[[rebuilt]]
+committed = "views/djc_top_fast.lib"
+built = "build/djc_top/views/djc_top_fast.lib"
+
+[[rebuilt]]
+committed = "views/djc_top_north_pins.csv"
+built = "build/djc_top/views/djc_top_north_pins.csv"
+
 # The project's own checks, each seen to fail on a damaged database
 [[fault]]
 name = "merged_replicas"
@@ -95,3 +112,18 @@ build = "DATABASE=build/djc_top/6_final.odb openroad -exit -no_init tests/faults
 command = "DATABASE=build/djc_top/6_final.odb OUTPUT=build/djc_top/views/djc_top_north_pins.csv openroad -exit -no_init scripts/pin_order_file.tcl"
 says = "pins differ from the specified order"
 needs = ["build/djc_top/6_final.odb"]
+
+# View check, each seen to fail on a damaged view
+[[fault]]
+name = "abstract_pin_moved"
+build = "tclsh tests/faults/move_lef_pin.tcl"
+command = "BUILD_DIR=build/djc_top VIEW_CHECKS=lef tclsh scripts/check_views.tcl"
+says = "pins differ in layer, side or place"
+needs = ["build/djc_top/6_final.odb", "build/djc_top/views/djc_top.lef"]
+
+[[fault]]
+name = "model_arc_shifted"
+build = "tclsh tests/faults/shift_liberty_arc.tcl"
+command = "BUILD_DIR=build/djc_top VIEW_CHECKS=slow tclsh scripts/check_views.tcl"
+says = "frame_valid off the flat timing"
+needs = ["build/djc_top/6_final.odb", "build/djc_top/6_final_slow.spef", "build/djc_top/views/djc_top_slow.lib"]

@@ -1,0 +1,154 @@
+# Clock insertion delay and skew
+
+source flow/setup.tcl
+set corner $::env(CLOCK_CORNER)
+set database $::env(DATABASE)
+set spef [file rootname $database]_$corner.spef
+if {[info exists ::env(SPEF)]} {
+  set spef $::env(SPEF)
+}
+set output $::env(OUTPUT)
+
+proc fail {message} {
+  global corner
+  puts "clock figures $corner: FAIL: $message"
+  exit 1
+}
+
+if {![info exists liberty($corner)]} {
+  fail "no Liberty for a corner named $corner"
+}
+foreach path [list $database $spef] {
+  if {![file readable $path]} {
+    fail "cannot read $path"
+  }
+}
+
+# Load this corner alone
+set_thread_count $thread_count
+define_corners $corner
+foreach file $liberty($corner) {
+  read_liberty -corner $corner $file
+}
+read_db $database
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $sdc_file
+puts "clock figures $corner: read $database and $spef"
+
+# Find whether a clock net lies behind a clock gate
+# The walk goes up through the tree's buffers, inverters and delay cells
+# until it meets a gate or the clock port.
+proc behind_gate {net} {
+  global gated_nets
+  set name [$net getName]
+  if {[info exists gated_nets($name)]} {
+    return $gated_nets($name)
+  }
+  set result 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      set result 1
+    } else {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set result [behind_gate [$input getNet]]
+          break
+        }
+      }
+    }
+    break
+  }
+  set gated_nets($name) $result
+  return $result
+}
+
+# Sort each clock's sinks into registers and SRAM clock pins
+set srams {}
+foreach cell [get_cells -quiet -filter "ref_name == $sram_master" *] {
+  lappend srams [get_full_name $cell]/A_CLK
+}
+if {![llength $srams]} {
+  fail "no $sram_master in $database"
+}
+set reached {}
+set rows {}
+foreach clock {clk cfg_clk} {
+  set groups(loads) {}
+  set groups(registers) {}
+  set groups(srams) {}
+
+  # Take the port's own loads as the tree's start, for the driver's share
+  set net [get_nets [[[[ord::get_db_block] findBTerm $clock] getNet] getName]]
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    lappend groups(loads) [list $arrival 0]
+  }
+  foreach pin [get_pins -quiet [all_registers -clock $clock -edge_triggered -clock_pins]] {
+    set name [get_full_name $pin]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$name in $srams} {
+      set group srams
+      lappend reached $name
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      continue
+    } elseif {[string match sg13g2_* $master]} {
+      set group registers
+    } else {
+      fail "$clock reaches $name of $master, which is neither a register nor an SRAM"
+    }
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    set gated [behind_gate [[sta::sta_to_db_pin $pin] getNet]]
+    lappend groups($group) [list $arrival $gated]
+  }
+  if {![llength $groups(registers)]} {
+    fail "$clock reaches no register clock pin"
+  }
+
+  # Summarize each kind of sink
+  foreach {group label} {loads "port loads" registers registers srams "SRAM A_CLK"} {
+    if {![llength $groups($group)]} {
+      continue
+    }
+    set times {}
+    set gated 0
+    foreach sink $groups($group) {
+      lappend times [lindex $sink 0]
+      incr gated [lindex $sink 1]
+    }
+    set first [tcl::mathfunc::min {*}$times]
+    set last [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend rows [format "%-8s %-11s %5d %5d %7.3f %7.3f %7.3f %7.3f" $clock $label [llength $times] $gated \
+      $first $mean $last [expr {$last - $first}]]
+    puts "clock figures $corner: [lindex $rows end]"
+  }
+}
+
+# Every SRAM must sit on exactly one tree
+foreach name $srams {
+  set count [llength [lsearch -all -exact $reached $name]]
+  if {$count != 1} {
+    fail "$name is reached by $count clocks"
+  }
+}
+
+# Write the table
+set file [open $output w]
+puts $file "Clock figures at the $corner corner"
+puts $file "Rising-edge arrival at each clock pin in ns, midway between the early and the late"
+puts $file "arrival, counted from the clock port's edge with the port driver of constraints/func.sdc."
+puts $file "The port loads row is that driver's share. Read from $database with $spef."
+puts $file ""
+puts $file [format "%-8s %-11s %5s %5s %7s %7s %7s %7s" clock sinks pins gated min mean max skew]
+puts $file [join $rows "\n"]
+puts $file ""
+close $file
+puts "clock figures $corner: wrote $output"

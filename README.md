@@ -3,7 +3,7 @@
 The delayed-jet timing combiner (`djc_top`) is the processing core of a
 calorimeter Level-1 trigger-primitive chip. Each compute cycle it takes up to
 four crystal hits from the link block to the north, calibrates their times
-through per-lane SRAM tables, sums their energy moments into nine cones over
+through per-lane SRAM tables, sums their energy moments into eight cones over
 each 25 ns bunch crossing, ranks the three most energetic cones, computes their
 mean time and time variance, applies pileup-dependent thresholds, and returns
 one frame of three 48-bit words per crossing. It is hardened as one flat block
@@ -18,59 +18,74 @@ supply straps.
 
 ## Targets and results
 
-Figures are from the full sign-off run s1 of `signoff run signoff/djc_top.toml`
-on the final database, unless another run is named; runs are listed in
-[runs/index.rst](runs/index.rst).
+Figures are from the full sign-off run s3 of `signoff run
+signoff/djc_top.toml` on the final database, unless another run is named;
+runs are listed in [runs/index.rst](runs/index.rst).
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| compute clock at the slow corner, 5% OCV | 120.24 MHz (8.316 ns) | setup slack +0.033 ns, func and load | s1 |
-| hold at the slow and fast corners | no negative slack | +0.215 ns slow, +0.050 ns fast (func); +0.009 ns (shift, fast) | s1 |
-| hit input delay | 3.3 ns | met in func and load | s1 |
-| frame output delay | 3.7 ns | met in func and load | s1 |
-| register port input and output delay | 12.5 ns on the 40 MHz clock | met in func and load | s1 |
-| starting utilization | 53% | 53.3% at the floorplan, 66.0% final | p6, s1 |
-| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | signal wire on Metal2 to Metal5 only; no wire on TopMetal2 | s1 |
-| static IR drop | at most 3% per rail | 0.119% (1.42 mV), fed at the chip's TopMetal2 crossings | s1 |
-| grid currents | DC limits of the technology LEF | worst segment at 15.2% of its limit | `scripts/check_em.tcl` on s1 |
-| latency | at most 18 cycles, constant | 16 cycles, spread 0 | s1 (bench) |
-| throughput | 4 hits per cycle, 1 frame per crossing | 4.0 and 1.0 | s1 (bench) |
+| compute clock at the slow corner, 5% OCV | 120.24 MHz (8.316 ns) | setup slack +0.060 ns, func and load | s3 |
+| hold at the slow and fast corners | no negative slack | +0.200 ns slow, +0.026 ns fast, in every mode | s3 |
+| hit input delay | 3.3 ns | met in func and load | s3 |
+| frame output delay | 3.7 ns | met in func and load | s3 |
+| register port input and output delay | 12.5 ns on the 40 MHz clock | met in func and load | s3 |
+| outline | die area at most 1,650,000 um2 | 1797.60 x 898.80 um, 1,615,683 um2 | s3 |
+| starting utilization | 53% | 53.1% at the floorplan, 65.5% final | p8, s3 |
+| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | signal wire on Metal2 to Metal5 only; no wire on TopMetal2 | s3 |
+| static IR drop | at most 1.5% per rail inside the block (half of the 3% at the cells) | 0.101% (1.21 mV), fed at the chip's TopMetal2 crossings | s3 |
+| grid currents | DC limits of the technology LEF | worst segment at 14.9% of its limit | `scripts/check_em.tcl` on s3 |
+| latency | at most 18 cycles, constant | 16 cycles, spread 0 | s3 (bench) |
+| throughput | 4 hits per cycle, 1 frame per crossing | 4.0 and 1.0 | s3 (bench) |
 | register fanout | at most 24 sinks | 24 | `scripts/check_fanout.tcl` on the final database |
-| size | about 33,000 cells | 35,585 logic cells (9 cones); 49,675 placed | s1 |
-| DRC and LVS | no marker, no waiver | 0 markers; LVS clean | s1 |
-| power on the workload | (no target) | 45.5 mW | s1 |
+| size | about 33,000 cells | 33,174 logic cells (8 cones); 46,199 cells placed | s3 |
+| DRC and LVS | no marker, no waiver | 0 markers; LVS clean | s3 |
+| hand-off views | abstract and timing models usable as delivered | model against flat port slack within 15 ps | `scripts/check_views.tcl` on r4 |
+| power on the workload | (no target) | 42.6 mW | s3 |
 
-## Status
+Run s3 signed off the final database of run r4. The table of figures that
+the record check holds later runs to is [runs/signoff.csv](runs/signoff.csv),
+written by s3. The picture above is `doc/layout.png`, written by `make
+layout-picture` from the final layout.
 
-The design is signed off. Run s2, `signoff run signoff/djc_top.toml
---record` on the final database of r2, ended with SIGNOFF PASS: 31 checks
-passed in the func, load and shift modes at the slow, typical and fast
-corners, and frozen, levels and record were not applicable (s2 wrote
-`runs/signoff.csv`, which later runs are held to). Run s1, the same run
-before the record existed, passed every other check. The project's own
-checks pass on the same layout: floorplan and scan rules, register fanout,
-scan shift through all eight chains, the four-state simulation, the grid
-currents and the north-edge pin file. Run c1, `make signoff` in a fresh clone of the
-repository, rebuilt everything from the committed files in 68 minutes on 8
-threads and ended with SIGNOFF PASS, 32 checks passed (the record check among
-them, every figure equal to s2's), and all five of the project's final checks
-passed.
+## Release 1.0
 
-The RTL is frozen from run s1 on.
+Release 1.0 is the block at eight cones. Its figures above come from runs
+r4 and s3, built from the files of the release commit (tag `v1.0`). The
+release run, `make signoff` in a clean clone of that commit followed by
+`signoff run signoff/djc_top.toml --release`, is recorded in
+[runs/release.rst](runs/release.rst).
 
-Open points, none of which misses a target:
+Closed in this release:
 
-- The margins are thin: setup 0.033 ns on lane 3's weighting stage W2, hold
-  0.009 ns at a reset synchronizer's removal check in shift mode, and a
-  register fanout of exactly 24.
-- Two mutants of the first draw survive. At the ports each only moves the
-  time of an acknowledge or of a load-mode release by one edge, which the
-  specification leaves open; two survivors of a second draw are not yet
-  analysed.
-- Simulation never reaches the register-file branch for a request withdrawn
-  before its answer, nor the `test_mode` bypass of the reset synchronizers.
+- Eight cones, the planned size: 33,174 logic cells, die 1797.60 x 898.80 um
+  within the outline goal of 1,650,000 um2. `frame_data[3]` is always 0 and
+  is listed as an allowed constant output.
+- Every SRAM pin changes only at a `clk` edge, also through a compute reset
+  asserted between edges. The bench's SRAM model checks it in every run.
+- The flow extracts and times its corners as sign-off does. On the final
+  database its setup and hold slacks (+0.060 and +0.026 ns) are within 1 ps
+  of sign-off's (+0.0597 and +0.0255 ns).
+- The register port's timing is settled, and the bench catches 30 of 30 and
+  20 of 20 mutants of the first draw. Coverage is 100% of lines and
+  branches.
+- The hand-off views are committed in `views/` and checked against the
+  layout and the flat timing.
+
+Open, none of which misses a target:
+
+- Setup has 0.060 ns to spare, on cone 3's accumulator carry chain, which
+  the placer spreads over the block in bit slices. Hold has 0.026 ns, at the
+  hold check of an SRAM address pin at the fast corner.
+- The register fanout is exactly at its limit of 24.
+- Two mutants of the second draw survive (`crossing.last_phase` and lane
+  1's `cal_accept`, each never reset). Each is argued not to reach an
+  output, on a probe and on reading the RTL, not on a proof.
 - Scan is checked by shifting a pattern through every chain; there is no
   test-pattern set.
+- The bench's SRAM model checks the order of pin changes at zero delay
+  only; setup and hold at the macro pins rest on sign-off's timing.
+
+Nothing stands in `signoff/pending` or `tb/pending`.
 
 ## Building and testing
 
@@ -86,7 +101,7 @@ bench vectors are current, runs `signoff run --only
 lock,design,bench,coverage,mutants`, takes the flow through placement, runs
 `signoff run --early` on the placed database, and runs the project's own
 checks (floorplan and scan rules, register fanout, scan shift, four-state
-simulation). It takes about six minutes.
+simulation).
 
 | target | what it does |
 |---|---|
@@ -94,6 +109,8 @@ simulation). It takes about six minutes.
 | `make route` | clock trees, repair after the tree, global and detailed routing |
 | `make gds` | ECO on the routed database, fill, final database and GDS |
 | `make views pin-order` | LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC, north-edge pin file |
+| `make views-commit` | copies the LEF, the slow and fast Liberty and the pin file into `views/` |
+| `make check-views clock-figures` | the view check and the clock insertion and skew figures |
 | `make signoff` | everything above from a clean checkout, the sign-off command, and the project's checks on the final layout |
 
 Each stage writes its database under `build/djc_top/` and reruns only when the
@@ -107,13 +124,11 @@ count reruns the flow.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | the bit-exact Python reference model and its unit tests |
-| `tb/`, `tests/cases/` | the self-checking bench, and the vectors with their generator |
+| `tb/`, `tests/cases/` | the self-checking bench with its SRAM model, and the vectors with their generator |
 | `constraints/` | `func.sdc` (modes func and load) and `shift.sdc` |
 | `flow/` | the Tcl flow, one script per stage, and its make rules |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits, the generated supply feed points |
+| `views/` | the committed hand-off views, each written by the flow |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
-
-The design is one flat level, so flat timing across a hierarchy does not
-apply.
