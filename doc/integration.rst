@@ -67,7 +67,8 @@ your own derates, like any cell.
 abstract's pins and obstructions with the final layout, and it times each
 model in a small chip-level context that drives the ports with the budgets
 of the specification, against the block's own flat timing at the same
-corner. Run s3's views agree within 15 ps in every port group:
+corner. In run v1, on the final database of run r4, the views agree within
+15 ps in every port group:
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +163,8 @@ Clocks
 asynchronous to each other. Each has its own tree inside the block.
 ``scripts/clock_figures.tcl`` (``make clock-figures``) measures the arrival
 at every clock pin of the final layout from the clock port's edge, midway
-between the early and late arrival, one corner a session. The figures of
-run r4 are:
+between the early and late arrival, one corner a session. Run v1 gives, on
+the final database of run r4:
 
 .. list-table::
    :header-rows: 1

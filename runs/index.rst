@@ -260,3 +260,33 @@ reset of the signals that reach the SRAM pins.
      -
      -
      - `Full sign-off, run s3 <signoff-s3.rst>`_
+   * - v1
+     - 8
+     - view check and clock figures of r4
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Hand-off views against the layout <views.rst>`_
+   * - c2
+     - 8
+     - clean rebuild of v1.0 and full sign-off
+     - +0.060
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 802,685
+     - `Release 1.0, run c2 <release.rst>`_
+   * - c3
+     - 8
+     - signoff --release on c2's build
+     - +0.060
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 802,685
+     - `Release 1.0, run c2 <release.rst>`_

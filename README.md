@@ -39,8 +39,9 @@ runs are listed in [runs/index.rst](runs/index.rst).
 | register fanout | at most 24 sinks | 24 | `scripts/check_fanout.tcl` on the final database |
 | size | about 33,000 cells | 33,174 logic cells (8 cones); 46,199 cells placed | s3 |
 | DRC and LVS | no marker, no waiver | 0 markers; LVS clean | s3 |
-| hand-off views | abstract and timing models usable as delivered | model against flat port slack within 15 ps | `scripts/check_views.tcl` on r4 |
+| hand-off views | abstract and timing models usable as delivered | model against flat port slack within 15 ps | `scripts/check_views.tcl`, v1 |
 | power on the workload | (no target) | 42.6 mW | s3 |
+| clock insertion and skew, for the chip | (no target) | `clk` registers 2.134 ns mean, 0.441 ns skew; `cfg_clk` 2.181 ns, 0.022 ns (slow corner) | `scripts/clock_figures.tcl`, v1 |
 
 Run s3 signed off the final database of run r4. The table of figures that
 the record check holds later runs to is [runs/signoff.csv](runs/signoff.csv),
@@ -53,7 +54,10 @@ Release 1.0 is the block at eight cones. Its figures above come from runs
 r4 and s3, built from the files of the release commit (tag `v1.0`). The
 release run, `make signoff` in a clean clone of that commit followed by
 `signoff run signoff/djc_top.toml --release`, is recorded in
-[runs/release.rst](runs/release.rst).
+[runs/release.rst](runs/release.rst). Both ended with SIGNOFF PASS
+(31 checks passed; lock, frozen and levels not applicable), the seven final
+checks passed, and every figure equalled s3's. The clean rebuild took 57
+minutes on 8 threads.
 
 Closed in this release:
 
