@@ -634,6 +634,12 @@ reads 0 and ignores writes, without an error.
      -
      - [3:0] ``NUM_CONES``, [12:8] latency (16), so 0x00001008 in this
        design
+   * - 0x0008
+     - ``JET_COUNT``
+     - RW
+     - 0
+     - [31:0] count of delayed-jet frame words, release 1.1 only (see
+       `Delayed-jet count`_)
    * - 0x0010 to 0x001F
      - ``THRESHOLD[0..15]``
      - RW, write in load mode only
@@ -647,6 +653,43 @@ reads 0 and ignores writes, without an error.
 
 The reset value of ``STATUS`` is that of its sticky bits. Its live bits show
 the state at the time of the read.
+
+Delayed-jet count
+-----------------
+
+Release 1.1 adds ``JET_COUNT``, a compute-domain register that counts the
+frame words sent with ``delayed_jet`` set, that is the cycles in which
+``frame_valid`` and ``frame_data[39]`` are both high. At most one word is
+sent per cycle. Only functional crossings send frames, so nothing is counted
+in load mode. You can read and write the register in every mode. In release
+1.0 the address 0x0008 is not listed, so it reads 0 and ignores writes.
+
+The count is defined in rising ``clk`` edges. A frame word is loaded at the
+edge that begins the cycle in which it is on ``frame_valid`` and
+``frame_data`` (for word 0 of a frame, the edge that begins cycle c + 16 in
+`Frame timing and latency`_). An access is performed at edge P, the
+"register access performed" edge of `Handshake timing`_.
+
+* A read performed at edge P returns the count of every delayed-jet word
+  loaded at edge P - 3 or earlier, since the last write or ``rst_n``. A word
+  loaded at edge P - 2 or later is not included and is left to the next
+  read.
+* A write performed at edge P loads the written value. The word loaded at
+  edge P - 2 is added to it at edge P, and every later word is counted on
+  top of it. Words loaded at edge P - 3 or earlier are replaced by the
+  written value.
+
+The three edges come from the count path. An event register takes in the
+word one edge after it is loaded, and the counter adds it one edge later.
+
+Your host does not see edge P, so a read under traffic can include or miss
+the words of the last few cycles. Consecutive reads still divide the words
+between them, and each word is counted in exactly one difference.
+
+The count wraps from 0xFFFFFFFF to 0. You take the difference between two
+reads modulo 2^32, and you never need to clear the register. At one word per
+8.316 ns cycle, 2^32 words take 35.7 s, so you must read ``JET_COUNT`` at
+least once every 35 s. A write is meant for a start value or a test preset.
 
 Resets
 ======
@@ -678,6 +721,11 @@ edges of ``cfg_clk`` counted from the named edge of ``rst_n``.
      - ``CONTROL`` returns to 0x1, every register returns to its reset value,
        the counter is not aligned and ``LOAD_ACTIVE`` is 1. The lane tables
        keep their content.
+   * - ``JET_COUNT`` (release 1.1)
+     - Cleared to 0 at once when ``rst_n`` falls, together with the word in
+       its event register, so no word sent before the reset is counted. No
+       word is counted after it until you clear ``LOAD``. A read in the
+       first cycle after the reset returns 0.
    * - frame outputs
      - 0 at once when ``rst_n`` falls, and 0 until the first frame after you
        clear ``LOAD``. A frame that was partly sent is cut.
@@ -737,6 +785,14 @@ named edge of ``cfg_rst_n``.
    * - compute domain
      - Keeps running. Crossings that started functional complete with their
        frames, and no frame follows until you clear ``LOAD``.
+   * - ``JET_COUNT`` (release 1.1)
+     - Never cleared by ``cfg_rst_n``. It counts the words of the frames
+       that are still sent. A ``JET_COUNT`` write captured before the reset
+       is performed with its answer dropped. A write that you hold through
+       the reset is performed again after it, as below, so the counter is
+       loaded twice. The words loaded between the two perform edges are then
+       lost, and the count restarts from the written value as for any write
+       at the second perform edge.
    * - ``CONTROL.LOAD``
      - Set at the third edge after ``cfg_rst_n`` falls and held at 1 up to
        and including the fourth edge after ``cfg_rst_n`` rises. A ``CONTROL``
@@ -900,6 +956,31 @@ shows it. The handshake, output timing and SRAM pin checks run in every run.
        handed over before the reset. The old access cannot acknowledge it,
        so it is acknowledged with its own read data.
      - ``config_reset``, ``test_mode``
+   * - ``JET_COUNT`` write and a delayed-jet word at one edge (release 1.1)
+     - The word loaded two edges before the write is performed is added to
+       the written value, and a word loaded three edges before it is
+       replaced, as under `Delayed-jet count`_.
+     - ``jet_count``
+   * - ``JET_COUNT`` read and a delayed-jet word (release 1.1)
+     - A word loaded three edges before the read is performed is included,
+       and a word loaded two edges before it is left to the next read.
+     - ``jet_count``
+   * - ``JET_COUNT`` write held through ``cfg_rst_n`` (release 1.1)
+     - Performed before the reset with its answer dropped, and performed and
+       acknowledged again after it. The count restarts from the written
+       value at the second perform edge.
+     - ``jet_count``
+   * - ``rst_n`` alone while ``JET_COUNT`` counts (release 1.1)
+     - The count and its event register are cleared, also by a test-mode
+       pulse that falls between two ``clk`` edges. An access in the first
+       cycle after the reset reads 0, or loads its value, and nothing is
+       counted until you clear ``LOAD``.
+     - ``jet_count``
+   * - ``cfg_rst_n`` alone while ``JET_COUNT`` counts (release 1.1)
+     - The count is kept, and the frames of crossings that complete after
+       ``LOAD`` is set are counted. An access in the first cycle after the
+       reset sees the count kept.
+     - ``jet_count``
 
 North-edge pin order
 ====================

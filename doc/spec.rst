@@ -910,3 +910,82 @@ Weaknesses and open points
        at every stage. The ECO stage buffers its single-size gates.
    * - register fanout
      - exactly at its limit of 24 on the final layout
+
+Release 1.1: delayed-jet counter
+================================
+
+Release 1.1 adds one register, ``JET_COUNT`` at 0x0008, which counts the
+frame words sent with ``delayed_jet`` set. The trigger system uses it to
+watch each chip's rate of delayed-jet flags without reading every frame at
+the link block. Its read and write rules, its wrap and its behaviour under
+each reset are given in the interface specification (section "Delayed-jet
+count"). Release 1.1 is made as a functional ECO on release 1.0's routed
+database, and release 1.0 stays buildable as it is.
+
+RTL change
+----------
+
+The counter is a module of its own, ``djc_jet_count``, under ``djc_regs``.
+An event register takes ``frame_valid`` and ``frame_data[39]`` from the frame
+output registers, so the counter counts exactly the words sent, and the
+32-bit counter adds the event one edge later. A write loads the written
+value and the event of the same edge is added to it, so the counter needs no
+enable and no clock gate: with no event it adds zero. The counter's read
+data is ORed after the existing read mux, ahead of the ``done_rdata``
+registers, and the mux gives 0 for this address.
+
+Release 1.0's RTL, bench, vectors, constraints and flow are not edited. The
+change lives in ``eco/jet_count.patch``, which ``make eco-source`` applies to a
+copy of the sources in ``build/djc_top_jet_count/src``: the new module, the
+changes in ``djc_regs`` and ``djc_top``, the model, the bench and the vectors
+of the run ``jet_count``. Sign-off allows twelve bench runs and release 1.0
+already has twelve, so in release 1.1 the run ``jet_count`` follows
+``withdrawn`` in one simulation, after both resets (``+next=jet_count``).
+Every release 1.0 run is repeated unchanged.
+
+The ECO
+-------
+
+No tool computes a functional patch, so ``eco/jet_count.tcl`` writes it by
+hand on release 1.0's ``6_final.odb``. It finds every object by query: the
+registers by their RTL names, and the decode signals that release 1.0 keeps
+by name (``register_page``, ``word_high``, ``word_low``, ``return_data``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - step
+     - what it does
+   * - patch
+     - Adds the event register and gate, the address and write decode, 32
+       load multiplexers, a carry-lookahead incrementer in groups of four
+       bits, and one AND-OR cell for each read-data bit between the mux
+       output and the ``done_rdata`` D pin. The existing mux is kept and no
+       release 1.0 cell is removed.
+   * - place
+     - Removes fill, starts each new cell at the mean of its connections and
+       legalizes the new cells with every release 1.0 cell locked.
+   * - trees
+     - Hangs the 33 new flip-flops on the clock, reset and scan-enable trees:
+       on an existing leaf with a load to spare close by, else on a new leaf
+       buffer of the tree's own cell, on the nearest net one level up with a
+       load to spare. No net passes the kit's fanout limit of 8.
+   * - scan
+     - Splices the new flip-flops into the seven compute chains, four or five
+       each, so that the chains stay within one flip-flop of each other.
+   * - route
+     - Removes the wires of every net whose pins changed, and routes them
+       incrementally.
+   * - repair
+     - Release 1.0's own ECO stage (``flow/eco.tcl``) runs on the patched
+       database: setup, hold and electrical repair on extracted parasitics.
+       Release 1.0's final, GDS and view stages then fill, write the
+       database and GDS, and write the hand-off views.
+
+Equivalence with the resynthesized patched RTL proves the patch, register by
+register. Sign-off's frozen check holds the ports, pins, pin order, outline,
+the placement of every release 1.0 cell and the clock tree to release 1.0's
+final database, and only the new flip-flops and the new clock leaf buffers
+are excepted. The configuration is ``signoff/djc_top_jet_count.toml``, with
+the same locked limits and its own goals on the size of the patch.

@@ -12,6 +12,7 @@ fail() {
 
 [[ -n ${PDK_ROOT:-} ]] || fail "PDK_ROOT is not set"
 rtl_dir=${RTL_DIR:-rtl}
+design_json=${DESIGN_JSON:-design.json}
 work=${FOURSTATE_WORK:-build/fourstate}
 bench=tb/djc_fourstate_tb.sv
 cell_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -32,10 +33,10 @@ echo "fourstate: $version"
 # List the RTL in the order of design.json
 mapfile -t rtl_files < <(python3 -c '
 import json, sys
-for path in json.load(open("design.json"))["files"]:
+for path in json.load(open(sys.argv[2]))["files"]:
     print(sys.argv[1] + path[len("rtl"):] if path.startswith("rtl/") else path)
-' "$rtl_dir") || fail "cannot read the file list in design.json"
-(( ${#rtl_files[@]} > 0 )) || fail "design.json lists no RTL"
+' "$rtl_dir" "$design_json") || fail "cannot read the file list in $design_json"
+(( ${#rtl_files[@]} > 0 )) || fail "$design_json lists no RTL"
 models=("$sram_dir/RM_IHPSG13_1P_512x16_c2_bm_bist.v" "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
         "$cell_dir/sg13g2_stdcell.v" "$cell_dir/sg13g2_udp.v")
 for path in "${rtl_files[@]}" "${models[@]}" "$bench"; do
