@@ -10,6 +10,8 @@ ECO_PATCH := eco/jet_count.patch
 ECO_LOG_DIR := $(ECO_DIR)/logs
 ECO_VIEW_DIR := $(ECO_DIR)/views
 ECO_SIGNOFF_OUT := build/signoff/$(ECO)
+ECO_VIEW_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(corner).stamp)
+ECO_VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(DESIGN)_$(corner).lib)
 ECO_SCRIPTS := eco/jet_count.tcl eco/jet_count_trees.tcl eco/jet_count_scan.tcl
 RELEASE_SOURCES := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv model/*.py tests/cases/*)
 ECO_RTL_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
@@ -23,7 +25,7 @@ eco-patch: $(ECO_DIR)/5_route.odb
 eco-repair: $(ECO_DIR)/5_eco.odb
 eco-final: $(ECO_DIR)/6_final.odb
 eco-gds: $(ECO_DIR)/6_final.gds
-eco-views: $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(DESIGN)_$(corner).lib)
+eco-views: $(ECO_VIEW_LIBERTY)
 eco-pin-order: $(ECO_VIEW_DIR)/$(DESIGN)_north_pins.csv
 
 # Patched copy of the sources
@@ -75,11 +77,11 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.gds.stamp
 	BUILD_DIR=$(ECO_DIR) $(PYTHON_EXE) flow/gds.py 2>&1 | tee $(ECO_LOG_DIR)/7_4_gds.log
 
 # Hand-off views, one session for each corner
-$(ECO_VIEW_DIR)/%.stamp: $(ECO_DIR)/6_final.odb FORCE
+$(ECO_VIEW_STAMPS): $(ECO_VIEW_DIR)/%.stamp: $(ECO_DIR)/6_final.odb FORCE
 	@mkdir -p $(ECO_VIEW_DIR)
 	@$(STAMP) $@ $< $(SETUP) flow/views.tcl -- THREADS=$(THREADS) VIEW_CORNER=$*
 
-$(ECO_VIEW_DIR)/$(DESIGN)_%.lib: $(ECO_VIEW_DIR)/%.stamp
+$(ECO_VIEW_LIBERTY): $(ECO_VIEW_DIR)/$(DESIGN)_%.lib: $(ECO_VIEW_DIR)/%.stamp
 	BUILD_DIR=$(ECO_DIR) VIEW_CORNER=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_LOG_DIR)/7_views_$*.log
 
 $(ECO_VIEW_DIR)/$(DESIGN)_north_pins.csv: $(ECO_DIR)/6_final.odb scripts/pin_order_file.tcl scripts/north_pin_order.tcl
