@@ -4,15 +4,18 @@ Design review
 
 The plan was reviewed before any design work, against the requirements
 alone, by working concrete cases through it. R1 to R12 come from the first
-review, R13 and R14 from a second review of the plan, and R15 to R17 from a
-review of the architecture as built. Each fix is in the
+review, R13 and R14 from a second review of the plan, R15 to R17 from a
+review of the architecture as built, and R18 to R22 from the review of
+release 1.1's delayed-jet counter, made as an ECO. Each fix is in the
 documents "Delayed-jet timing combiner: specification" and "Delayed-jet
 timing combiner: ports and registers", in the form in which it was built.
 
 The bench runs named below are those of ``tb/djc_top_tb.sv``, and every one
 of them passes on the current RTL at 8 cones. The project's scripts pass on
 the placed and the final databases. The sign-off checks named below are
-those of the full sign-off run s3 on the final layout at 8 cones.
+those of the full sign-off run s3 on the final layout at 8 cones. For R18 to
+R22 they are those of run s5, the sign-off of release 1.1's ECO, and the run
+``jet_count`` is the one that release 1.1's patch adds to the bench.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +215,51 @@ those of the full sign-off run s3 on the final layout at 8 cones.
        integration notes state the split, and the locked limits hold the
        block to 1.5%.
      - sign-off's IR-drop check in run s3
+   * - R18
+     - The counter was first planned at 0x0005. The load-mode run writes
+       0xFFFFFFFF to 0x0005 as an unlisted address and expects 0 back, so on
+       the release 1.1 netlist it would read 0xFFFFFFFF and fail.
+     - high
+     - ``JET_COUNT`` is at 0x0008, which no release 1.0 vector touches.
+     - every release 1.0 run on the patched RTL and, in gate simulation, on
+       the ECO's netlist (sign-off's bench and gatesim checks, run s5)
+   * - R19
+     - Copying the fan-in cone of every changed register takes in the whole
+       read mux (16 threshold rows, four lanes, control and status): about
+       550 cells added, 400 removed and 580 nets rerouted, three times the
+       budget, and the frozen placement check fails on the removed cells.
+     - high
+     - The patch adds one AND-OR cell for each read-data bit between the
+       existing mux output and the D pin of each ``done_rdata`` register, and
+       keeps the mux. Equivalence with the resynthesized patched RTL proves
+       it.
+     - sign-off's equiv and frozen checks and the goals on ``cells_added``
+       and ``nets_rerouted`` (run s5)
+   * - R20
+     - The frozen clock tree excepted only the new sinks, but 33 new
+       flip-flops need new clock cells (leaf buffers under the kit's fanout
+       limit of 8), so the check fails.
+     - high
+     - Each new leaf buffer is excepted by name with its reason. The counter
+       holds its value without an enable, since a count of zero adds
+       nothing, so no clock gate is added.
+     - sign-off's frozen check (run s5)
+   * - R21
+     - The counter was said to be left alone by ``cfg_rst_n``. But a write
+       captured before the reset is still performed, and a request held
+       through it is performed again after it, wiping the words counted in
+       between. A saturating counter also forced the host to clear it,
+       losing the words counted between its read and its write (about 21
+       cycles).
+     - medium
+     - The counter wraps at 2^32 and the host takes differences between
+       reads, so it never clears it. The repeated write through
+       ``cfg_rst_n`` is listed as an outcome in the interface specification.
+     - the ``jet_count`` run, which holds a write through ``cfg_rst_n``
+   * - R22
+     - A saturating 32-bit counter cannot be driven to its limit in
+       simulation (2^32 words).
+     - low
+     - A write loads any value, so the run presets the counter near
+       0xFFFFFFFF and checks the wrap.
+     - the ``jet_count`` run and the mutants drawn on the patched RTL

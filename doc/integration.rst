@@ -276,3 +276,46 @@ clock domains. Shift at 20 MHz on both clocks with ``scan_en`` and
 
 The scan input and output budgets are 20% of the shift period, counted from
 the mean clock arrival. The chains hold 5,214 flip-flops in all.
+
+Release 1.1
+===========
+
+Release 1.1 adds the register ``JET_COUNT`` (0x0008), the count of frame
+words sent with ``delayed_jet`` set, as an ECO on release 1.0's layout. For
+the chip, the block is otherwise the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - release 1.1 against release 1.0
+   * - abstract (LEF), outline, pins and pin order
+     - unchanged. The LEF of release 1.1 equals release 1.0's byte for byte,
+       and sign-off's frozen check holds the ports, pins, pin order and
+       outline to release 1.0's final database.
+   * - supply grid and feed points
+     - unchanged, with the same 216 ``VSS`` and 207 ``VDD`` feed points.
+       Static IR drop 0.101%, as before.
+   * - GDS, netlist, SPEF
+     - new: 190 cells added in the register-file area, none removed or
+       moved, 453 nets rerouted
+   * - timing models
+     - new, in ``views/release_1.1/``. Port timing moves by under 1 ps,
+       since the count event taps the ``frame_valid`` and ``frame_data[39]``
+       output registers.
+   * - clock insertion
+     - The latest ``clk`` register arrival at the slow corner moves by 3 ps.
+       The macros' clock pins and the port registers are unchanged.
+   * - scan
+     - The same eight chains and ports. Each compute chain is four or five
+       flip-flops longer (736 or 737), so a full shift takes 737 cycles.
+   * - power on the workload
+     - 42.98 mW, 0.33 mW more
+   * - register map
+     - ``JET_COUNT`` at 0x0008, read and write in every mode. Your host
+       takes differences between reads modulo 2^32 and must read it at
+       least once every 35 s. In release 1.0 the address reads 0.
+
+Build release 1.1 with ``make eco-final eco-gds eco-views`` after release
+1.0; its views are written to ``build/djc_top_jet_count/views/``.

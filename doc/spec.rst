@@ -989,3 +989,35 @@ the placement of every release 1.0 cell and the clock tree to release 1.0's
 final database, and only the new flip-flops and the new clock leaf buffers
 are excepted. The configuration is ``signoff/djc_top_jet_count.toml``, with
 the same locked limits and its own goals on the size of the patch.
+
+Open points of release 1.1
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - item
+     - status
+   * - power
+     - 0.33 mW more on the workload, against the plan's estimate of under
+       0.1 mW. The 33 flip-flops are clocked every cycle and the clock
+       network gained four leaf buffers. A clock gate on the counter would
+       save most of the flip-flops' share, at the cost of a new cell in the
+       frozen clock tree.
+   * - nets rerouted
+     - 453, against the plan's estimate of under 100, which counted only the
+       existing nets into ``done_rdata``, the count event and the clock
+       leaves. The patch's own 191 nets, the write-data taps and 155
+       neighbours that the detailed router moved make up the rest.
+   * - bench
+     - ``jet_count`` runs after ``withdrawn`` in one simulation, because
+       sign-off allows twelve runs. Reads of ``JET_COUNT`` right after
+       ``rst_n`` are checked against a range, because the bench's port model
+       learns the clock timing again after the reset.
+   * - mutants of other draws
+     - Seeds 2 to 7 of the mutant draw leave survivors in release 1.0
+       logic (the rank compare, a cone carry, registers never reset in the
+       register-port synchronizers); seed 7 reached 24 of 30. Every mutant
+       drawn in ``djc_jet_count`` was caught, the one of seed 5 after the
+       run gained a test-mode reset pulse.

@@ -3,13 +3,14 @@ Runs
 ====
 
 Every run of the flow that decided something is listed here, newest last.
-Timing is at the slow corner (1.08 V, 125 C) with the 5% derates and the
-250 ps setup uncertainty of the functional constraints, and hold at the fast
+Timing is at the slow corner (1.08 V, 125 C) with the 5% derates and the 250
+ps setup uncertainty of the functional constraints, and hold at the fast
 corner. Before the clock tree, clocks are ideal and parasitics are estimated
-from placement. Area is the standard-cell area without the four SRAMs
-(181,237 um2). An empty cell means the figure was not taken in that run. Rows p, r
-and x give the flow's own timing, and rows s and c sign-off's. From run p7 on
-the flow extracts and times its corners as sign-off does.
+from placement. Area is the standard-cell area without the four SRAMs (181,237
+um2). An empty cell means the figure was not taken in that run. Rows p, r and
+x give the flow's own timing, and rows s and c sign-off's. Rows e are the ECO
+runs of release 1.1, with the flow's own timing. From run p7 on the flow
+extracts and times its corners as sign-off does.
 
 The RTL is frozen from run s1 on: a later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Two changes came
@@ -272,7 +273,7 @@ reset of the signals that reach the SRAM pins.
      - `Hand-off views against the layout <views.rst>`_
    * - c2
      - 8
-     - clean rebuild of v1.0 and full sign-off
+     - clean rebuild of release 1.0 (751b7dc) and full sign-off
      - +0.060
      - 0
      - +0.026
@@ -290,3 +291,53 @@ reset of the signals that reach the SRAM pins.
      - 0
      - 802,685
      - `Release 1.0, run c2 <release.rst>`_
+   * - r5
+     - 8
+     - release 1.0 rebuilt to GDS and views in this checkout; views equal the committed ones
+     - +0.060
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 802,685
+     - `Release 1.1 ECO <jet-count-eco.rst>`_
+   * - s4
+     - 8
+     - full sign-off of r5 (release 1.0): SIGNOFF PASS
+     - +0.0597
+     - 0
+     - +0.0255
+     - 0
+     - 0
+     - 802,685
+     - `Release 1.1 ECO <jet-count-eco.rst>`_
+   * - e0
+     - 8
+     - release 1.1 patch stage on r5, chained group carries
+     - +0.003
+     - 0
+     - +0.026
+     - 0
+     - 0
+     -
+     - `Release 1.1 ECO <jet-count-eco.rst>`_
+   * - e1
+     - 8
+     - release 1.1 ECO on r5 to GDS and views, lookahead carries
+     - +0.060
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 807,080
+     - `Release 1.1 ECO <jet-count-eco.rst>`_
+   * - s5
+     - 8
+     - full sign-off of e1 (release 1.1): SIGNOFF PASS
+     - +0.0595
+     - 0
+     - +0.0256
+     - 0
+     - 0
+     - 807,080
+     - `Release 1.1 ECO <jet-count-eco.rst>`_

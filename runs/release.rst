@@ -2,7 +2,7 @@
 Release 1.0, run c2
 ===================
 
-Run c2 is ``make signoff`` in a fresh clone of commit 751b7dc (tag ``v1.0``),
+Run c2 is ``make signoff`` in a fresh clone of commit 751b7dc, release 1.0,
 with an empty build folder and nothing copied in, on 8 threads. It built
 every stage to GDS, the views and their checks, ran the sign-off command and
 the project's final checks, in 57 minutes 21 seconds::

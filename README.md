@@ -9,6 +9,10 @@ mean time and time variance, applies pileup-dependent thresholds, and returns
 one frame of three 48-bit words per crossing. It is hardened as one flat block
 on IHP SG13G2 at 120.24 MHz, with four RM_IHPSG13_1P_512x16 SRAMs.
 
+Release 1.1 adds a register that counts the frame words sent with the
+delayed-jet flag set. It is made as a functional ECO on release 1.0's routed
+layout, and release 1.0 stays buildable from the same checkout.
+
 ![Final layout](doc/layout.png)
 
 The SRAM pairs sit at the north corners with their pins facing south, the hit
@@ -16,7 +20,7 @@ and frame pins fill the north edge between them, and the register port, clocks
 and scan pins are on the south edge. The vertical lines are the TopMetal1
 supply straps.
 
-## Targets and results
+## Targets and results, release 1.0
 
 Figures are from the full sign-off run s3 of `signoff run
 signoff/djc_top.toml` on the final database, unless another run is named;
@@ -51,7 +55,8 @@ layout-picture` from the final layout.
 ## Release 1.0
 
 Release 1.0 is the block at eight cones. Its figures above come from runs
-r4 and s3, built from the files of the release commit (tag `v1.0`). The
+r4 and s3, built from the files of the release commit 751b7dc (its records
+were added in cc6bb4f). The
 release run, `make signoff` in a clean clone of that commit followed by
 `signoff run signoff/djc_top.toml --release`, is recorded in
 [runs/release.rst](runs/release.rst). Both ended with SIGNOFF PASS
@@ -91,6 +96,63 @@ Open, none of which misses a target:
 
 Nothing stands in `signoff/pending` or `tb/pending`.
 
+## Release 1.1
+
+Release 1.1 adds `JET_COUNT` at 0x0008, a 32-bit count of the frame words
+sent with `delayed_jet` set, which wraps at 2^32 and is read and written
+through the register port in every mode. The interface specification gives
+its timing and reset rules, and the specification's section "Release 1.1:
+delayed-jet counter" describes the change and how the ECO was made.
+
+Release 1.0's RTL, bench, vectors, constraints and flow are unchanged, so
+`make` still rebuilds release 1.0 with the figures of its record. The RTL,
+model, bench and vector change is `eco/jet_count.patch`, which `make`
+applies to a copy in `build/djc_top_jet_count/src`. `eco/jet_count.tcl`
+writes the counter by hand on release 1.0's final database, places and
+routes it, and release 1.0's own ECO, final, GDS and view stages finish it.
+Its sign-off configuration is `signoff/djc_top_jet_count.toml`, with the
+same locked limits, a `[frozen]` table against release 1.0's final database
+and goals of its own on the size of the patch.
+
+Figures are from run s5 of `signoff run signoff/djc_top_jet_count.toml`
+unless another run is named; the run record is
+[runs/jet-count-eco.rst](runs/jet-count-eco.rst).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| compute clock at the slow corner, 5% OCV | 120.24 MHz (8.316 ns) | setup slack +0.0595 ns | s5 |
+| hold at the slow and fast corners | no negative slack | +0.0256 ns | s5 |
+| port delays (hit, frame, register port) | as release 1.0 | met in func and load | s5 |
+| outline, pins, pin order, abstract | release 1.0's | unchanged; the LEF equals release 1.0's | s5 (frozen, rebuilt) |
+| kept cells and clock tree | release 1.0's, new sinks and leaves excepted | 0 cells removed, resized or moved; 4 new clock leaf buffers | s5 (frozen) |
+| cells added | at most 250 (project goal) | 190 | s5 |
+| nets rerouted | at most 500 (project goal) | 453 | s5 |
+| static IR drop | at most 1.5% per rail | 0.101% | s5 |
+| register fanout | at most 24 sinks | 24 | `scripts/check_fanout.tcl` on the 1.1 layout |
+| scan | full scan, chains balanced | 5,247 flip-flops on 8 chains, compute chains 736 or 737 | `scripts/scan_shift/run.sh` on the 1.1 layout |
+| equivalence with the patched RTL | proved | proved, register by register | s5 |
+| latency and throughput | as release 1.0 | 16 cycles, spread 0; 4.0 hits per cycle, 1.0 frame per crossing | s5 (bench) |
+| bench on RTL and on the netlist | every release 1.0 run and `jet_count` | 12 bench entries (13 runs) pass on RTL, synthesis and final netlists | s5 |
+| coverage and mutants on the patched RTL | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 30 of 30, 20 of 20 | s5 |
+| DRC and LVS | no marker, no waiver | 0 markers; LVS clean | s5 |
+| power on the workload | (no target) | 42.98 mW, 0.33 mW more than release 1.0 | s5 |
+
+Open in release 1.1, none of which misses a target:
+
+- Power rose by 0.33 mW, against the plan's estimate of under 0.1 mW,
+  because the counter's 33 flip-flops and four new clock leaves run every
+  cycle.
+- 453 nets were rerouted, against the plan's estimate of under 100, which
+  left out the patch's own 191 nets, the write-data taps and the neighbours
+  that the detailed router moves.
+- In release 1.1's bench, `jet_count` runs after `withdrawn` in one
+  simulation, since sign-off allows twelve runs and release 1.0 has twelve.
+- Reads of `JET_COUNT` right after `rst_n` are checked against a range of
+  counts, not one value, because the bench's port model learns the clock
+  timing again after the reset.
+- Mutants of other draws than sign-off's (seeds 2 to 7) leave survivors in
+  release 1.0 logic; seed 7 reached 24 of 30. None is in the counter.
+
 ## Building and testing
 
 The project needs these tools, all installed on the build machine: the
@@ -102,7 +164,8 @@ from `$PDK_ROOT/ihp-sg13g2` and the platform files from
 
 The test command is `make ci`. It runs the model's unit tests, checks that the
 bench vectors are current, runs `signoff run --only
-lock,design,bench,coverage,mutants`, takes the flow through placement, runs
+lock,design,bench,coverage,mutants` on release 1.0 and, after applying the
+patch to its copy, on release 1.1, takes the flow through placement, runs
 `signoff run --early` on the placed database, and runs the project's own
 checks (floorplan and scan rules, register fanout, scan shift, four-state
 simulation).
@@ -115,9 +178,13 @@ simulation).
 | `make views pin-order` | LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC, north-edge pin file |
 | `make views-commit` | copies the LEF, the slow and fast Liberty and the pin file into `views/` |
 | `make check-views clock-figures` | the view check and the clock insertion and skew figures |
-| `make signoff` | everything above from a clean checkout, the sign-off command, and the project's checks on the final layout |
+| `make eco-source eco-synth` | release 1.1: the patched copy of the sources, and its synthesis for the equivalence check |
+| `make eco-final eco-gds eco-views eco-pin-order` | release 1.1: the ECO on release 1.0's final database, its GDS and hand-off views |
+| `make eco-views-commit` | copies release 1.1's LEF, Liberty and pin file into `views/release_1.1/` |
+| `make signoff` | everything above from a clean checkout: release 1.0's sign-off and final checks, then the ECO, release 1.1's sign-off and the final checks on its layout |
 
-Each stage writes its database under `build/djc_top/` and reruns only when the
+Each stage writes its database under `build/djc_top/` (release 1.1 under
+`build/djc_top_jet_count/`) and reruns only when the
 content of its inputs or settings changes. The thread count is a setting
 (`THREADS`, default 8), so results repeat exactly at a fixed count; a different
 count reruns the flow.
@@ -133,6 +200,7 @@ count reruns the flow.
 | `flow/` | the Tcl flow, one script per stage, and its make rules |
 | `scripts/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits, the generated supply feed points |
-| `views/` | the committed hand-off views, each written by the flow |
+| `eco/` | release 1.1: the patch, the ECO script and its make rules |
+| `views/` | the committed hand-off views, each written by the flow; release 1.1's in `views/release_1.1/` |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
