@@ -17,7 +17,7 @@ RELEASE_SOURCES := design.json $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv mo
 ECO_RTL_FILES = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
 
 .PHONY: eco-source eco-synth eco-patch eco-repair eco-final eco-gds eco-views eco-pin-order \
-	eco-views-commit signoff-eco final-checks-eco ci-eco
+	eco-views-commit eco-picture signoff-eco final-checks-eco ci-eco
 
 eco-source: $(ECO_SRC)/design.json
 eco-synth: $(ECO_DIR)/1_synth.v
@@ -94,6 +94,10 @@ ECO_COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DES
 eco-views-commit: eco-views eco-pin-order
 	@mkdir -p views/release_1.1
 	cp $(addprefix $(ECO_VIEW_DIR)/,$(ECO_COMMITTED_VIEWS)) views/release_1.1/
+
+# Picture of the patch for the README, at 1.2 um a pixel
+eco-picture: $(ECO_DIR)/6_final.odb
+	DATABASE=$< PICTURE=doc/eco_layout.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui eco/jet_count_picture.tcl
 
 # Sign-off of release 1.1 and the project's checks on its layout
 signoff-eco: eco-synth eco-gds eco-views eco-pin-order

@@ -114,6 +114,14 @@ Its sign-off configuration is `signoff/djc_top_jet_count.toml`, with the
 same locked limits, a `[frozen]` table against release 1.0's final database
 and goals of its own on the size of the patch.
 
+![Release 1.1's patch](doc/eco_layout.png)
+
+The picture shows the register-file area of release 1.1's layout, with the
+patch's 183 cells in green and its seven new clock and reset leaf buffers in a
+second colour; the signal wires are hidden. The event gate sits
+near the frame output registers at the top. It is written by `make
+eco-picture` from the ECO's final layout.
+
 Figures are from run s5 of `signoff run signoff/djc_top_jet_count.toml`
 unless another run is named; the run record is
 [runs/jet-count-eco.rst](runs/jet-count-eco.rst).
