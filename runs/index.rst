@@ -341,3 +341,23 @@ reset of the signals that reach the SRAM pins.
      - 0
      - 807,080
      - `Release 1.1 ECO <jet-count-eco.rst>`_
+   * - c4
+     - 8
+     - clean rebuild of e8e01d0: release 1.0 and 1.1, both SIGNOFF PASS and final checks
+     - +0.0595
+     - 0
+     - +0.0256
+     - 0
+     - 0
+     - 807,080
+     - `Release 1.1 ECO <jet-count-eco.rst>`_
+   * - c5
+     - 8
+     - signoff --release of release 1.1 on c4's build: SIGNOFF PASS
+     - +0.0595
+     - 0
+     - +0.0256
+     - 0
+     - 0
+     - 807,080
+     - `Release 1.1 ECO <jet-count-eco.rst>`_

@@ -124,10 +124,67 @@ in the clock network (four leaf buffers and their wires) and 0.17 mW in the
 value without a clock gate. A clock gate on the counter would save most of
 the second part but add a gate to the frozen clock tree.
 
+Clean rebuild and release: c4 and c5
+====================================
+
+Run c4 is ``make signoff`` in a fresh clone of commit e8e01d0 beside the
+locked files, with an empty build folder, on 8 threads. It rebuilt release
+1.0 to GDS and signed it off, ran the final checks on its layout, applied
+the patch, made the ECO and its views, signed release 1.1 off and ran the
+final checks on its layout, in 95 minutes::
+
+   SIGNOFF PASS djc_top: 32 passed; not applicable: frozen, levels
+   final checks: 7 passed, 0 failed
+   jet_count: 183 logic cells and flip-flops added
+   eco: nothing to repair
+   SIGNOFF PASS djc_top_jet_count: 32 passed; not applicable: levels, faults
+   final checks on release 1.1: 7 passed, 0 failed
+
+Every figure of both sign-offs equalled s4's and s5's, and the record check
+passed for both. Run c5 is ``signoff run signoff/djc_top_jet_count.toml
+--release`` on c4's build::
+
+   PASS  frozen       7 of 7 items passed, 162 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS djc_top_jet_count: 32 passed; not applicable: levels, faults
+
+The final checks on release 1.1's layout in c4 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan rules
+     - pass; compute chains of 736 (six) and 737 (one) flip-flops, 94 on
+       ``cfg_clk``, none off the chains
+   * - register fanout
+     - 24, the limit
+   * - scan shift
+     - pass through all eight chains, 5,247 flip-flops, the 33 new ones
+       among them
+   * - four-state simulation of the patched RTL
+     - pass
+   * - grid currents
+     - pass; worst segment at 14.9% of its limit on ``VDD``, 11.6% on
+       ``VSS``
+   * - view check
+     - pass; the models are within 15.0 ps of the flat timing at every port
+       group and port (limit 20 ps)
+   * - clock figures, slow corner
+     - ``clk`` registers 2.135 ns mean, 0.443 ns skew (release 1.0: 2.134
+       and 0.441); ``cfg_clk`` 2.182 and 0.022 ns
+
+Later commits changed only documents, records, CI's package list and the
+picture's make rule, none of which the build reads.
+
 Not checked
 ===========
 
 - The detailed router's reroute of neighbouring nets was not held back;
   ``[frozen]`` keeps no routing layer.
-- The project's view check and clock figures on release 1.1 were not taken
-  on this build; they come from the clean rebuild c4.
+- c5, as a release of over 10,000 cells, left out the kit's extra DRC
+  rules; c4's sign-off ran them and passed.
+- The ECO configuration lists no ``[[fault]]`` of its own. The final checks
+  on release 1.1 are the project's release 1.0 scripts, each of which was
+  seen to fail on a damaged release 1.0 database.

@@ -62,7 +62,9 @@ release run, `make signoff` in a clean clone of that commit followed by
 [runs/release.rst](runs/release.rst). Both ended with SIGNOFF PASS
 (31 checks passed; lock, frozen and levels not applicable), the seven final
 checks passed, and every figure equalled s3's. The clean rebuild took 57
-minutes on 8 threads.
+minutes on 8 threads. Run c4 rebuilt release 1.0 again from a later commit
+with the release 1.1 files beside it and gave the same figures, with the
+lock check included this time.
 
 Closed in this release:
 
@@ -122,28 +124,38 @@ second colour; the signal wires are hidden. The event gate sits
 near the frame output registers at the top. It is written by `make
 eco-picture` from the ECO's final layout.
 
-Figures are from run s5 of `signoff run signoff/djc_top_jet_count.toml`
-unless another run is named; the run record is
-[runs/jet-count-eco.rst](runs/jet-count-eco.rst).
+Figures are from run c5, `signoff run signoff/djc_top_jet_count.toml
+--release` on the build of run c4, unless another run is named. Run c4 was
+`make signoff` in a fresh clone of commit e8e01d0: it rebuilt and signed off
+release 1.0 (SIGNOFF PASS, 32 checks, every figure within its record), ran
+the seven final checks on its layout, made the ECO, signed off release 1.1
+(SIGNOFF PASS, 32 checks) and ran the seven final checks on release 1.1's
+layout, all passing, in 95 minutes on 8 threads. Later commits change only
+documents, records, CI's package list and the picture's make rule. Run s5,
+the first sign-off of the same layout, gave the same figures. The run record
+is [runs/jet-count-eco.rst](runs/jet-count-eco.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compute clock at the slow corner, 5% OCV | 120.24 MHz (8.316 ns) | setup slack +0.0595 ns | s5 |
-| hold at the slow and fast corners | no negative slack | +0.0256 ns | s5 |
-| port delays (hit, frame, register port) | as release 1.0 | met in func and load | s5 |
-| outline, pins, pin order, abstract | release 1.0's | unchanged; the LEF equals release 1.0's | s5 (frozen, rebuilt) |
-| kept cells and clock tree | release 1.0's, new sinks and leaves excepted | 0 cells removed, resized or moved; 4 new clock leaf buffers | s5 (frozen) |
-| cells added | at most 250 (project goal) | 190 | s5 |
-| nets rerouted | at most 500 (project goal) | 453 | s5 |
-| static IR drop | at most 1.5% per rail | 0.101% | s5 |
-| register fanout | at most 24 sinks | 24 | `scripts/check_fanout.tcl` on the 1.1 layout |
-| scan | full scan, chains balanced | 5,247 flip-flops on 8 chains, compute chains 736 or 737 | `scripts/scan_shift/run.sh` on the 1.1 layout |
-| equivalence with the patched RTL | proved | proved, register by register | s5 |
-| latency and throughput | as release 1.0 | 16 cycles, spread 0; 4.0 hits per cycle, 1.0 frame per crossing | s5 (bench) |
-| bench on RTL and on the netlist | every release 1.0 run and `jet_count` | 12 bench entries (13 runs) pass on RTL, synthesis and final netlists | s5 |
-| coverage and mutants on the patched RTL | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 30 of 30, 20 of 20 | s5 |
-| DRC and LVS | no marker, no waiver | 0 markers; LVS clean | s5 |
-| power on the workload | (no target) | 42.98 mW, 0.33 mW more than release 1.0 | s5 |
+| compute clock at the slow corner, 5% OCV | 120.24 MHz (8.316 ns) | setup slack +0.0595 ns | c5 |
+| hold at the slow and fast corners | no negative slack | +0.0256 ns | c5 |
+| port delays (hit, frame, register port) | as release 1.0 | met in func and load | c5 |
+| outline, pins, pin order, abstract | release 1.0's | unchanged; the LEF equals release 1.0's | c5 (frozen, rebuilt) |
+| kept cells and clock tree | release 1.0's, new sinks and leaves excepted | 0 cells removed, resized or moved; 4 new clock leaf buffers | c5 (frozen) |
+| cells added | at most 250 (project goal) | 190 | c5 |
+| nets rerouted | at most 500 (project goal) | 453 | c5 |
+| static IR drop | at most 1.5% per rail | 0.101% | c5 |
+| register fanout | at most 24 sinks | 24 | `scripts/check_fanout.tcl` on the 1.1 layout, c4 |
+| scan | full scan, chains balanced | 5,247 flip-flops on 8 chains, compute chains 736 or 737 | `scripts/scan_shift/run.sh` on the 1.1 layout, c4 |
+| equivalence with the patched RTL | proved | proved, register by register | c5 |
+| latency and throughput | as release 1.0 | 16 cycles, spread 0; 4.0 hits per cycle, 1.0 frame per crossing | c5 (bench) |
+| bench on RTL and on the netlist | every release 1.0 run and `jet_count` | 12 bench entries (13 runs) pass on RTL, synthesis and final netlists | c5 |
+| coverage and mutants on the patched RTL | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 30 of 30, 20 of 20 | c5 |
+| DRC and LVS | no marker, no waiver | 0 markers; LVS clean | c5 (kit's extra rules in c4) |
+| power on the workload | (no target) | 42.98 mW, 0.33 mW more than release 1.0 | c5 |
+| hand-off views | models within 20 ps of the flat timing | within 15.0 ps at every port group and port | `scripts/check_views.tcl` on the 1.1 layout, c4 |
+| clock insertion and skew, for the chip | (no target) | `clk` registers 2.135 ns mean, 0.443 ns skew; `cfg_clk` 2.182 ns, 0.022 ns (slow corner) | `scripts/clock_figures.tcl`, c4 |
+| grid currents | DC limits of the technology LEF | worst segment at 14.9% of its limit | `scripts/check_em.tcl`, c4 |
 
 Open in release 1.1, none of which misses a target:
 
