@@ -128,7 +128,6 @@ SIGNOFF_OUT := build/signoff/$(DESIGN)
 signoff: gds views pin-order $(BUILD_DIR)/power_sources.toml
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) final-checks
-	$(MAKE) signoff-eco
 
 final-checks:
 	@passed=0; failed=0; \
@@ -149,7 +148,7 @@ check-em: $(BUILD_DIR)/6_final.odb
 # Continuous integration
 # Every step runs even after an earlier one failed, and the last line counts
 # them in the form that CI reads.
-CI_STEPS := ci-model ci-vectors ci-signoff ci-eco ci-flow ci-early check-floorplan check-fanout scan-shift fourstate
+CI_STEPS := ci-model ci-vectors ci-signoff ci-flow ci-early check-floorplan check-fanout scan-shift fourstate
 
 ci:
 	@passed=0; failed=0; \
@@ -176,7 +175,6 @@ ci-early: early
 
 include flow/backend.mk
 include flow/views.mk
-include eco/jet_count.mk
 
 clean:
 	rm -rf $(BUILD_DIR)

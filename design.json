@@ -7,6 +7,7 @@
     "rtl/djc_clock_gate.sv",
     "rtl/djc_sram_512x16.sv",
     "rtl/djc_cfg_port.sv",
+    "rtl/djc_jet_count.sv",
     "rtl/djc_regs.sv",
     "rtl/djc_crossing.sv",
     "rtl/djc_lane.sv",
@@ -32,20 +33,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=sparse",
-      "+test=ties",
-      "+test=saturation",
-      "+test=thresholds",
-      "+test=markers",
-      "+test=load_mode",
-      "+test=compute_reset",
-      "+test=config_reset",
-      "+test=random",
-      "+test=withdrawn",
-      "+test=test_mode"
-    ]
+    "plusargs": {
+      "test=workload": "+test=workload",
+      "test=sparse": "+test=sparse",
+      "test=ties": "+test=ties",
+      "test=saturation": "+test=saturation",
+      "test=thresholds": "+test=thresholds",
+      "test=markers": "+test=markers",
+      "test=load_mode": "+test=load_mode",
+      "test=compute_reset": "+test=compute_reset",
+      "test=config_reset": "+test=config_reset",
+      "test=random": "+test=random",
+      "test=withdrawn,next=jet_count": "+test=withdrawn +next=jet_count",
+      "test=test_mode": "+test=test_mode"
+    }
   },
   "spec": "doc/spec.rst",
   "model": "model/djc_model.py",

@@ -32,6 +32,7 @@ STATUS = 0x0001
 QUALITY_REJECT = 0x0002
 PILEUP_SHIFT = 0x0003
 INFO = 0x0004
+JET_COUNT = 0x0008
 THRESHOLD_BASE = 0x0010
 LANE_TABLE_BASE = 0x1000
 LANE_TABLE_STRIDE = 0x200
@@ -226,6 +227,40 @@ def crossing_frame(hits, tables, thresholds, quality_reject, pileup_shift, num_c
     return words
 
 
+class JetCount:
+    """JET_COUNT at clk edge resolution
+
+    A frame word loaded at edge n is taken into the event register at edge
+    n + 1 and added at edge n + 2. A read performed at edge P returns the
+    counter before that edge, so it includes the words loaded up to edge
+    P - 3. A write performed at P loads its value, and the word loaded at
+    P - 2 is added to it.
+    """
+
+    MASK = 0xFFFFFFFF
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.event = 0
+        self.value = 0
+        self.pending_write = None
+
+    def read(self):
+        return self.value
+
+    def write(self, value):
+        self.pending_write = value & self.MASK
+
+    def edge(self, word=None):
+        """Clock one edge; word is the frame word on the outputs before it, or None"""
+        base = self.value if self.pending_write is None else self.pending_write
+        self.value = (base + self.event) & self.MASK
+        self.event = int(word is not None and (word >> 39) & 1)
+        self.pending_write = None
+
+
 @dataclass
 class Crossing:
     start: int
@@ -250,6 +285,8 @@ class Combiner:
         self.tables = [[None] * TABLE_DEPTH for _ in range(LANES)]
         self.tick = 0
         self.epoch = 0
+        self.jet = JetCount()
+        self.frame_output = None
         self.reset_compute()
 
     # Compute-domain reset
@@ -271,6 +308,8 @@ class Combiner:
         self.last_stray = None
         self.since_functional = LOAD_SETTLE_CYCLES
         self.epoch += 1
+        self.jet.reset()
+        self.frame_output = None
 
     @property
     def load_active(self):
@@ -297,9 +336,15 @@ class Combiner:
         if functional:
             self.since_functional = 0
 
+    def send(self, word):
+        """Put a frame word on the outputs for the current cycle"""
+        self.frame_output = word
+
     def step(self, marker, valid, data):
         """Take one cycle of hit-port input and return the crossing that it completes"""
         self.tick += 1
+        self.jet.edge(self.frame_output)
+        self.frame_output = None
         self.since_functional = min(self.since_functional + 1, LOAD_SETTLE_CYCLES)
 
         # Advance the phase or align
@@ -364,6 +409,11 @@ class Combiner:
             return self.status()
         if address == INFO:
             return self.num_cones | LATENCY << 8
+        if address == JET_COUNT:
+            if write:
+                self.jet.write(data)
+                return 0
+            return self.jet.read()
         if THRESHOLD_BASE <= address < THRESHOLD_BASE + THRESHOLD_ENTRIES:
             entry = address - THRESHOLD_BASE
             if write and self._load_only():

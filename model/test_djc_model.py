@@ -362,6 +362,83 @@ class RegisterPortTiming(unittest.TestCase):
         self.assertEqual(djc.answer_edges(False, djc.LANE_TABLE_BASE + 0x800, True, False), djc.REGISTER_EDGES)
 
 
+class JetCountRegister(unittest.TestCase):
+
+    DELAYED_JET = 1 << 39
+
+    def drive(self, last, loaded=(), writes=None, reads=(), reset_after=None):
+        """Clock edges 1 to last; a word in loaded at edge n is on the outputs until edge n + 1"""
+        counter = djc.JetCount()
+        writes = writes or {}
+        answers = {}
+        for edge in range(1, last + 1):
+            if edge in reads:
+                answers[edge] = counter.read()
+            if edge in writes:
+                counter.write(writes[edge])
+            counter.edge(self.DELAYED_JET if edge - 1 in loaded else None)
+            if edge == reset_after:
+                counter.reset()
+        return counter, answers
+
+    def test_read_edge(self):
+        print("\n  a read at P includes the words loaded up to P - 3", flush=True)
+        _, answers = self.drive(16, loaded={10}, reads={11, 12, 13, 14})
+        self.assertEqual(answers, {11: 0, 12: 0, 13: 1, 14: 1})
+
+    def test_only_delayed_jet_counts(self):
+        print("\n  words without delayed_jet are not counted", flush=True)
+        counter = djc.JetCount()
+        for word in (self.DELAYED_JET - 1, None, (1 << 48) - 1, 1 << 38 | 1 << 40, self.DELAYED_JET):
+            counter.edge(word)
+        counter.edge()
+        counter.edge()
+        self.assertEqual(counter.read(), 2)
+
+    def test_write_edge(self):
+        print("\n  a write at P replaces words up to P - 3 and adds the word at P - 2", flush=True)
+        _, answers = self.drive(30, loaded={16, 17, 18, 19}, writes={20: 100}, reads={20, 21, 22, 30})
+        self.assertEqual(answers, {20: 2, 21: 101, 22: 102, 30: 102})
+
+    def test_wrap(self):
+        print("\n  the count wraps from 0xFFFFFFFF to 0", flush=True)
+        _, answers = self.drive(20, loaded={10, 11, 12}, writes={5: 0xFFFFFFFE}, reads={13, 14, 15})
+        self.assertEqual(answers, {13: 0xFFFFFFFF, 14: 0, 15: 1})
+        counter = djc.JetCount()
+        counter.write(0x1_0000_0005)
+        counter.edge()
+        self.assertEqual(counter.read(), 5)
+
+    def test_reset_clears_event(self):
+        print("\n  rst_n clears the count and a word in the event register", flush=True)
+        _, answers = self.drive(20, loaded={5, 10}, reset_after=11, reads={9, 20})
+        self.assertEqual(answers, {9: 1, 20: 0})
+
+    def test_register_map(self):
+        print("\n  JET_COUNT at 0x0008, read and write in every mode", flush=True)
+        combiner = djc.Combiner(8)
+        self.assertEqual(combiner.access(False, djc.JET_COUNT), 0)
+        combiner.access(True, djc.JET_COUNT, 0xFFFFFFFF)
+        combiner.step(0, 0, 0)
+        self.assertEqual(combiner.access(False, djc.JET_COUNT), 0xFFFFFFFF)
+        combiner.access(True, djc.CONTROL, 0)
+        self.assertFalse(combiner.rejected_access)
+        combiner.send(self.DELAYED_JET)
+        for _ in range(2):
+            combiner.step(0, 0, 0)
+        self.assertEqual(combiner.access(False, djc.JET_COUNT), 0)
+        combiner.access(True, djc.JET_COUNT, 0x1234)
+        combiner.step(0, 0, 0)
+        combiner.set_load(1)
+        self.assertEqual(combiner.access(False, djc.JET_COUNT), 0x1234)
+        self.assertEqual(combiner.status() & 0b100, 0)
+        self.assertEqual(combiner.access(False, 0x0005), 0)
+        combiner.reset_compute()
+        self.assertEqual(combiner.access(False, djc.JET_COUNT), 0)
+        for load, load_active in ((False, False), (True, False), (True, True)):
+            self.assertEqual(djc.answer_edges(True, djc.JET_COUNT, load, load_active), djc.REGISTER_EDGES)
+
+
 class PackageParameter(unittest.TestCase):
 
     def test_num_cones_line(self):
