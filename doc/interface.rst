@@ -638,8 +638,7 @@ reads 0 and ignores writes, without an error.
      - ``JET_COUNT``
      - RW
      - 0
-     - [31:0] count of delayed-jet frame words, release 1.1 only (see
-       `Delayed-jet count`_)
+     - [31:0] count of delayed-jet frame words (see `Delayed-jet count`_)
    * - 0x0010 to 0x001F
      - ``THRESHOLD[0..15]``
      - RW, write in load mode only
@@ -657,12 +656,12 @@ the state at the time of the read.
 Delayed-jet count
 -----------------
 
-Release 1.1 adds ``JET_COUNT``, a compute-domain register that counts the
-frame words sent with ``delayed_jet`` set, that is the cycles in which
-``frame_valid`` and ``frame_data[39]`` are both high. At most one word is
-sent per cycle. Only functional crossings send frames, so nothing is counted
-in load mode. You can read and write the register in every mode. In release
-1.0 the address 0x0008 is not listed, so it reads 0 and ignores writes.
+``JET_COUNT`` is a compute-domain register that counts the frame words sent
+with ``delayed_jet`` set, that is the cycles in which ``frame_valid`` and
+``frame_data[39]`` are both high. At most one word is sent per cycle. Only
+functional crossings send frames, so nothing is counted in load mode. You can
+read and write the register in every mode. The register came in release 1.1;
+in release 1.0 the address 0x0008 reads 0 and ignores writes.
 
 The count is defined in rising ``clk`` edges. A frame word is loaded at the
 edge that begins the cycle in which it is on ``frame_valid`` and
@@ -721,7 +720,7 @@ edges of ``cfg_clk`` counted from the named edge of ``rst_n``.
      - ``CONTROL`` returns to 0x1, every register returns to its reset value,
        the counter is not aligned and ``LOAD_ACTIVE`` is 1. The lane tables
        keep their content.
-   * - ``JET_COUNT`` (release 1.1)
+   * - ``JET_COUNT``
      - Cleared to 0 at once when ``rst_n`` falls, together with the word in
        its event register, so no word sent before the reset is counted. No
        word is counted after it until you clear ``LOAD``. A read in the
@@ -785,7 +784,7 @@ named edge of ``cfg_rst_n``.
    * - compute domain
      - Keeps running. Crossings that started functional complete with their
        frames, and no frame follows until you clear ``LOAD``.
-   * - ``JET_COUNT`` (release 1.1)
+   * - ``JET_COUNT``
      - Never cleared by ``cfg_rst_n``. It counts the words of the frames
        that are still sent. A ``JET_COUNT`` write captured before the reset
        is performed with its answer dropped. A write that you hold through
@@ -956,27 +955,27 @@ shows it. The handshake, output timing and SRAM pin checks run in every run.
        handed over before the reset. The old access cannot acknowledge it,
        so it is acknowledged with its own read data.
      - ``config_reset``, ``test_mode``
-   * - ``JET_COUNT`` write and a delayed-jet word at one edge (release 1.1)
+   * - ``JET_COUNT`` write and a delayed-jet word at one edge
      - The word loaded two edges before the write is performed is added to
        the written value, and a word loaded three edges before it is
        replaced, as under `Delayed-jet count`_.
      - ``jet_count``
-   * - ``JET_COUNT`` read and a delayed-jet word (release 1.1)
+   * - ``JET_COUNT`` read and a delayed-jet word
      - A word loaded three edges before the read is performed is included,
        and a word loaded two edges before it is left to the next read.
      - ``jet_count``
-   * - ``JET_COUNT`` write held through ``cfg_rst_n`` (release 1.1)
+   * - ``JET_COUNT`` write held through ``cfg_rst_n``
      - Performed before the reset with its answer dropped, and performed and
        acknowledged again after it. The count restarts from the written
        value at the second perform edge.
      - ``jet_count``
-   * - ``rst_n`` alone while ``JET_COUNT`` counts (release 1.1)
+   * - ``rst_n`` alone while ``JET_COUNT`` counts
      - The count and its event register are cleared, also by a test-mode
        pulse that falls between two ``clk`` edges. An access in the first
        cycle after the reset reads 0, or loads its value, and nothing is
        counted until you clear ``LOAD``.
      - ``jet_count``
-   * - ``cfg_rst_n`` alone while ``JET_COUNT`` counts (release 1.1)
+   * - ``cfg_rst_n`` alone while ``JET_COUNT`` counts
      - The count is kept, and the frames of crossings that complete after
        ``LOAD`` is set are counted. An access in the first cycle after the
        reset sees the count kept.

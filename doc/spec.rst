@@ -93,6 +93,11 @@ cones, and the fanout plan below has been checked at 8 and 9.
      - 1
      - control and status registers, threshold table, access sequencing,
        lane-table port, ``cfg_rst_n`` synchronizer on ``clk``
+   * - delayed-jet counter
+     - ``djc_jet_count``
+     - 1
+     - event register fed from the frame output registers, 32-bit wrapping
+       counter, load on a ``JET_COUNT`` write
    * - wrappers
      - ``djc_sram_512x16``, ``djc_clock_gate``, ``djc_sync``,
        ``djc_reset_sync``
@@ -509,10 +514,10 @@ helps the read path and the macro input hold.
 Sizes and margins
 =================
 
-The floorplan script derives the outline from the synthesized netlist with
+The outline was derived at RTL freeze from the synthesized netlist with
 scan, by the formulas below. The estimates are the plan's, made before any
 synthesis. The measured column is read from the synthesis and floorplan
-reports of the current RTL at 8 cones. Logic cells are the standard cells
+reports of release 1.0 at 8 cones. Logic cells are the standard cells
 less buffers, tie cells and inverters that only feed other inverters.
 
 .. list-table::
@@ -575,6 +580,14 @@ The locked limits hold the outline as a goal on ``die_area_um2`` of at most
 the first synthesis (about 1,798 x 899 um), with about 2% for the netlist's
 growth. The die of 1,797.60 x 898.80 um covers 1,615,682.88 um2, 2.1% below
 the goal.
+
+The floorplan script now keeps that outline and no longer sizes a new one,
+because the chip's floorplan takes the block's abstract as it is. Release
+1.2's netlist, with the delayed-jet counter, has 33,360 logic cells, 5,247
+flip-flops and 620,273 um2 of standard cells with scan. The formulas would
+give a die of 1,800.96 x 900.48 um for it, and in the fixed outline its
+starting utilization is 53.4% (run r7). The floorplan check holds the
+starting utilization within one point of 53%.
 
 ``NUM_CONES`` was set at the first synthesis. The counts below are the
 run record "NUM_CONES sweep at the first synthesis" (runs s1 to s4), made
@@ -693,7 +706,7 @@ Verification
 ============
 
 The reference model in ``model/`` defines every bit. Its unit tests
-(``model/test_djc_model.py``, 26 tests) check the table ends, the reciprocal
+(``model/test_djc_model.py``, 32 tests) check the table ends, the reciprocal
 never falling below 1/E, the exact single-hit results, the error bounds that
 the interface specification states, and the register and crossing rules.
 
@@ -751,9 +764,14 @@ rising ``A_CLK`` edge while the macro is enabled.
        first cycle after it
    * - ``+test=random``
      - random tables, settings and traffic, reloaded twice
-   * - ``+test=withdrawn``
+   * - ``+test=withdrawn +next=jet_count``
      - register requests lowered before and after their capture edge, and a
-       new request raised before the old answer ends
+       new request raised before the old answer ends; then, after both
+       resets, ``JET_COUNT`` under full four-lane traffic: reads in
+       mid-count, writes and reads with a delayed-jet word at P-2 and P-3,
+       presets near 0xFFFFFFFF and reads across the wrap, each reset alone
+       in mid-count with a write held through ``cfg_rst_n``, and an access
+       in the first cycle after each reset
    * - ``+test=test_mode``
      - ``test_mode`` at 1, with ``rst_n`` and ``cfg_rst_n`` acting on the
        registers directly, their release timing, the ``cfg_ack`` edges after
@@ -911,19 +929,14 @@ Weaknesses and open points
    * - register fanout
      - exactly at its limit of 24 on the final layout
 
-Release 1.1: delayed-jet counter
-================================
+Delayed-jet counter
+===================
 
-Release 1.1 adds one register, ``JET_COUNT`` at 0x0008, which counts the
-frame words sent with ``delayed_jet`` set. The trigger system uses it to
-watch each chip's rate of delayed-jet flags without reading every frame at
-the link block. Its read and write rules, its wrap and its behaviour under
-each reset are given in the interface specification (section "Delayed-jet
-count"). Release 1.1 is made as a functional ECO on release 1.0's routed
-database, and release 1.0 stays buildable as it is.
-
-RTL change
-----------
+``JET_COUNT`` at 0x0008 counts the frame words sent with ``delayed_jet`` set,
+so that the trigger system can watch each chip's rate of delayed-jet flags
+without reading every frame at the link block. Its read and write rules, its
+wrap and its behaviour under each reset are given in the interface
+specification (section "Delayed-jet count").
 
 The counter is a module of its own, ``djc_jet_count``, under ``djc_regs``.
 An event register takes ``frame_valid`` and ``frame_data[39]`` from the frame
@@ -931,93 +944,39 @@ output registers, so the counter counts exactly the words sent, and the
 32-bit counter adds the event one edge later. A write loads the written
 value and the event of the same edge is added to it, so the counter needs no
 enable and no clock gate: with no event it adds zero. The counter's read
-data is ORed after the existing read mux, ahead of the ``done_rdata``
-registers, and the mux gives 0 for this address.
+data is ORed after the read mux of the other registers, ahead of the
+``done_rdata`` registers, and that mux gives 0 for this address. Its 33
+flip-flops are scan flip-flops on the compute chains.
 
-Release 1.0's RTL, bench, vectors, constraints and flow are not edited. The
-change lives in ``eco/jet_count.patch``, which ``make eco-source`` applies to a
-copy of the sources in ``build/djc_top_jet_count/src``: the new module, the
-changes in ``djc_regs`` and ``djc_top``, the model, the bench and the vectors
-of the run ``jet_count``. Sign-off allows twelve bench runs and release 1.0
-already has twelve, so in release 1.1 the run ``jet_count`` follows
-``withdrawn`` in one simulation, after both resets (``+next=jet_count``).
-Every release 1.0 run is repeated unchanged.
-
-The ECO
--------
-
-No tool computes a functional patch, so ``eco/jet_count.tcl`` writes it by
-hand on release 1.0's ``6_final.odb``. It finds every object by query: the
-registers by their RTL names, and the decode signals that release 1.0 keeps
-by name (``register_page``, ``word_high``, ``word_low``, ``return_data``).
+Releases
+========
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 16 72
 
-   * - step
-     - what it does
-   * - patch
-     - Adds the event register and gate, the address and write decode, 32
-       load multiplexers, a carry-lookahead incrementer in groups of four
-       bits, and one AND-OR cell for each read-data bit between the mux
-       output and the ``done_rdata`` D pin. The existing mux is kept and no
-       release 1.0 cell is removed.
-   * - place
-     - Removes fill, starts each new cell at the mean of its connections and
-       legalizes the new cells with every release 1.0 cell locked.
-   * - trees
-     - Hangs the 33 new flip-flops on the clock, reset and scan-enable trees:
-       on an existing leaf with a load to spare close by, else on a new leaf
-       buffer of the tree's own cell, on the nearest net one level up with a
-       load to spare. No net passes the kit's fanout limit of 8.
-   * - scan
-     - Splices the new flip-flops into the seven compute chains, four or five
-       each, so that the chains stay within one flip-flop of each other.
-   * - route
-     - Removes the wires of every net whose pins changed, and routes them
-       incrementally.
-   * - repair
-     - Release 1.0's own ECO stage (``flow/eco.tcl``) runs on the patched
-       database: setup, hold and electrical repair on extracted parasitics.
-       Release 1.0's final, GDS and view stages then fill, write the
-       database and GDS, and write the hand-off views.
+   * - release
+     - commit
+     - content
+   * - 1.0
+     - 751b7dc
+     - the block at eight cones, built from RTL to GDS
+   * - 1.1
+     - 8fe687e
+     - ``JET_COUNT`` added as a functional ECO on release 1.0's routed
+       database: a hand-written patch of 183 logic cells, four clock and
+       three reset leaf buffers, placed with every release 1.0 cell locked
+       and routed incrementally (run record "Release 1.1: the delayed-jet
+       counter ECO")
+   * - 1.2
+     - this commit line
+     - release 1.1's function in the RTL, rebuilt from RTL to GDS with
+       release 1.0's floorplan, pin order, grid, clock plan and scripts, and
+       a bench that catches or proves every survivor of the review draws
+       (run record "Release 1.2: bench and rebuild")
 
-Equivalence with the resynthesized patched RTL proves the patch, register by
-register. Sign-off's frozen check holds the ports, pins, pin order, outline,
-the placement of every release 1.0 cell and the clock tree to release 1.0's
-final database, and only the new flip-flops and the new clock leaf buffers
-are excepted. The configuration is ``signoff/djc_top_jet_count.toml``, with
-the same locked limits and its own goals on the size of the patch.
-
-Open points of release 1.1
---------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 68
-
-   * - item
-     - status
-   * - power
-     - 0.33 mW more on the workload, against the plan's estimate of under
-       0.1 mW. The 33 flip-flops are clocked every cycle and the clock
-       network gained four leaf buffers. A clock gate on the counter would
-       save most of the flip-flops' share, at the cost of a new cell in the
-       frozen clock tree.
-   * - nets rerouted
-     - 453, against the plan's estimate of under 100, which counted only the
-       existing nets into ``done_rdata``, the count event and the clock
-       leaves. The patch's own 191 nets, the write-data taps and 155
-       neighbours that the detailed router moved make up the rest.
-   * - bench
-     - ``jet_count`` runs after ``withdrawn`` in one simulation, because
-       sign-off allows twelve runs. Reads of ``JET_COUNT`` right after
-       ``rst_n`` are checked against a range, because the bench's port model
-       learns the clock timing again after the reset.
-   * - mutants of other draws
-     - Seeds 2 to 7 of the mutant draw leave survivors in release 1.0
-       logic (the rank compare, a cone carry, registers never reset in the
-       register-port synchronizers); seed 7 reached 24 of 30. Every mutant
-       drawn in ``djc_jet_count`` was caught, the one of seed 5 after the
-       run gained a test-mode reset pulse.
+Each release is rebuilt from its own commit with ``make signoff`` in a clean
+clone beside the locked files. Release 1.1's commit also rebuilds release
+1.0 first, since its ECO starts from release 1.0's final database. The
+abstract (``views/djc_top.lef``) is the same file in all three releases, so
+the chip's floorplan takes any of them unchanged.
