@@ -36,7 +36,7 @@
     "plusargs": {
       "test=workload": "+test=workload",
       "test=sparse": "+test=sparse",
-      "test=ties": "+test=ties",
+      "test=ties,next=datapath": "+test=ties +next=datapath",
       "test=saturation": "+test=saturation",
       "test=thresholds": "+test=thresholds",
       "test=markers": "+test=markers",
