@@ -721,9 +721,18 @@ rising ``A_CLK`` edge while the macro is enabled.
    * - ``+test=sparse``
      - hits ahead of the first marker, single hits between idle crossings on
        every lane, masked entries, rejected quality bits, sparse traffic
-   * - ``+test=ties``
+   * - ``+test=ties +next=datapath``
      - no hits, ties of two to four cones, empty cones ranked by id, cone
-       ids at or above ``NUM_CONES``, zero-energy hits
+       ids at or above ``NUM_CONES``, zero-energy hits. The run
+       ``datapath`` follows in the same simulation, after both resets. It
+       writes, reads back and hits lane-table entries whose indices differ
+       in one address bit, and puts cones on the three limits of every
+       threshold entry and one unit above the energy limit. It ties every
+       pair of cones and then sets each pair one unit apart, and sends four
+       hits to one cone in a cycle so that every column of the lane
+       compressors sees each input combination. Its last cones show every
+       bit value of the carry-save pair of D that can change a reported
+       variance.
    * - ``+test=saturation``
      - the largest sums, saturation of m and v, E above 256, times near the
        clamps, cones chosen to reach the partial products of D*Q
