@@ -1012,9 +1012,7 @@ Open points of release 1.1
        neighbours that the detailed router moved make up the rest.
    * - bench
      - ``jet_count`` runs after ``withdrawn`` in one simulation, because
-       sign-off allows twelve runs. Reads of ``JET_COUNT`` right after
-       ``rst_n`` are checked against a range, because the bench's port model
-       learns the clock timing again after the reset.
+       sign-off allows twelve runs.
    * - mutants of other draws
      - Seeds 2 to 7 of the mutant draw leave survivors in release 1.0
        logic (the rank compare, a cone carry, registers never reset in the

@@ -167,9 +167,6 @@ Open in release 1.1, none of which misses a target:
   that the detailed router moves.
 - In release 1.1's bench, `jet_count` runs after `withdrawn` in one
   simulation, since sign-off allows twelve runs and release 1.0 has twelve.
-- Reads of `JET_COUNT` right after `rst_n` are checked against a range of
-  counts, not one value, because the bench's port model learns the clock
-  timing again after the reset.
 - Mutants of other draws than sign-off's (seeds 2 to 7) leave survivors in
   release 1.0 logic; seed 7 reached 24 of 30. None is in the counter.
 
