@@ -740,7 +740,10 @@ edges of ``cfg_clk`` counted from the named edge of ``rst_n``.
    * - pending access, request flag
      - Cleared at the third edge after ``rst_n`` falls. Nothing is captured
        from then until the fifth edge after ``rst_n`` rises, when the
-       compute domain has long been running.
+       compute domain has long been running. A request that you raise just
+       after ``rst_n`` falls can still be captured at the first or second
+       edge. Its flag is then cleared at the third edge like any other, and
+       the port is idle again as under `Handshake timing`_.
    * - a request that you hold
      - Captured again after the reset, performed against the reset values
        and acknowledged, whether or not it was performed before. A write can
@@ -827,6 +830,13 @@ scan tester uses this, and the block keeps working, with these differences:
   a pulse that falls between two ``clk`` edges does not set ``LOAD``.
 * The configuration side's copy of ``rst_n`` rises at the second
   ``cfg_clk`` edge after ``rst_n`` rises.
+* A ``rst_n`` pulse that falls between two ``cfg_clk`` edges is not seen by
+  the configuration side, and the request flag stays high. If the compute
+  side had not raised done for the access when ``rst_n`` fell, it takes the
+  access again as if it were captured as ``rst_n`` rises. A register access
+  is then performed at the fourth ``clk`` edge after the rise, a lane-table
+  access is done on the seventh, and ``cfg_ack`` follows as under
+  `Handshake timing`_.
 
 Where requests meet
 ===================
@@ -925,6 +935,11 @@ shows it. The handshake, output timing and SRAM pin checks run in every run.
        when the compute domain is already running. It is performed and
        acknowledged normally.
      - ``compute_reset``, ``test_mode``
+   * - test-mode ``rst_n`` pulse inside an access, between two ``cfg_clk``
+       edges
+     - The compute side restarts the access as the pulse ends, as under
+       `Test mode`_, and it is acknowledged once.
+     - ``test_mode``
    * - hits in the cycles after ``rst_n`` ends
      - Ignored until the first ``clk`` edge that samples the hit ports, as
        under `Compute reset`_. The block is in load mode, so no hit gives a

@@ -757,7 +757,9 @@ rising ``A_CLK`` edge while the macro is enabled.
    * - ``+test=test_mode``
      - ``test_mode`` at 1, with ``rst_n`` and ``cfg_rst_n`` acting on the
        registers directly, their release timing, the ``cfg_ack`` edges after
-       each reset, and a CONTROL write cut by a short ``cfg_rst_n``
+       each reset, a CONTROL write cut by a short ``cfg_rst_n``, and
+       lane-table reads restarted by a ``rst_n`` pulse that only the compute
+       side sees
 
 Every run makes these checks:
 
@@ -774,6 +776,13 @@ Every run makes these checks:
   is high (except within three edges of a reset), is low during
   ``cfg_rst_n`` and is low from the fourth ``cfg_clk`` cycle of a compute
   reset.
+* For each access that the vectors time, the bench predicts the
+  ``cfg_clk`` edge at which ``cfg_ack`` rises from the handshake timing of
+  the interface specification, also across a reset of either domain alone.
+  Where an edge coincides with an event of the other clock, both edges are
+  accepted. Where the bench cannot follow a compute reset (both resets at
+  once, or an answer in its first edges), it times accesses again from the
+  first answer 250 ns after ``rst_n`` rises.
 * Each output changes only at a rising edge of its own clock, or when its
   own domain's reset is asserted.
 * The frame outputs are 0 at once when ``rst_n`` falls, and ``cfg_ack`` and
