@@ -787,7 +787,11 @@ named edge of ``cfg_rst_n``.
        and can capture from the third ``cfg_clk`` edge after that.
    * - compute domain
      - Keeps running. Crossings that started functional complete with their
-       frames, and no frame follows until you clear ``LOAD``.
+       frames, and no frame follows until you clear ``LOAD``. Because
+       ``LOAD`` is set at the third ``clk`` edge, the crossings whose
+       markers are sampled on ``hit_crossing_start`` up to the fourth
+       ``clk`` edge after ``cfg_rst_n`` falls still send their frames, and
+       later ones do not.
    * - ``JET_COUNT`` (release 1.1)
      - Never cleared by ``cfg_rst_n``. It counts the words of the frames
        that are still sent. A ``JET_COUNT`` write captured before the reset

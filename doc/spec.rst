@@ -748,7 +748,8 @@ rising ``A_CLK`` edge while the macro is enabled.
      - ``cfg_rst_n`` alone in mid-traffic and at each point of the
        handshake, a load-only write waiting for ``LOAD_ACTIVE``, a
        lane-table read handed over just before the reset, an access in the
-       first cycle after it
+       first cycle after it, and ``cfg_rst_n`` driven from the vectors so
+       that the last crossing with a frame is known exactly
    * - ``+test=random``
      - random tables, settings and traffic, reloaded twice
    * - ``+test=withdrawn``

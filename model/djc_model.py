@@ -26,6 +26,8 @@ CONFIG_RELEASE_EDGES = 2    # cfg_clk, cfg_rst_n's rise to the port's release
 LOAD_HOLD_EDGES = 4         # clk, cfg_rst_n's rise to the last edge that holds LOAD
 TEST_CONFIG_RELEASE_EDGES = 0
 TEST_LOAD_HOLD_EDGES = 2
+CONFIG_LOAD_EDGES = 3       # clk, cfg_rst_n's fall to the edge that sets LOAD
+LOAD_SEEN_CYCLES = 2        # clk, LOAD's change to the crossing control seeing it
 
 CONTROL = 0x0000
 STATUS = 0x0001
