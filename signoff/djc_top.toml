@@ -113,6 +113,13 @@ command = "DATABASE=build/djc_top/6_final.odb OUTPUT=build/djc_top/views/djc_top
 says = "pins differ from the specified order"
 needs = ["build/djc_top/6_final.odb"]
 
+[[fault]]
+name = "abstract_obstruction_widened"
+build = "tclsh tests/faults/widen_obstruction.tcl"
+command = "ABSTRACT_LEF=build/djc_top/views/djc_top.lef tclsh flow/abstract.tcl"
+says = "outside the reserved area"
+needs = ["build/djc_top/views/djc_top.lef"]
+
 # View check, each seen to fail on a damaged view
 [[fault]]
 name = "abstract_pin_moved"
