@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAMP := tclsh flow/stamp.tcl
 SETUP := flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn place repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources pin-order signoff final-checks scan-shift-final check-em clean FORCE
+.PHONY: all synth floorplan scan pdn place repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources pin-order signoff final-checks scan-shift-final check-em proofs clean FORCE
 
 all: report
 
@@ -119,6 +119,23 @@ scan-shift: $(BUILD_DIR)/3_place.odb
 
 fourstate:
 	scripts/fourstate.sh
+
+# Equivalence proofs of mutants that no port can see
+# Each proof must end in PASS. The last entry applies a mutant that the ports
+# do see and must end in a counterexample, which shows that the method fails
+# where it should. Not part of CI.
+PROOFS := crossing_last_read crossing_clear_rules lane_cal_accept weight_reset_accept cone_acc_enable regs_threshold_gate moment_threshold
+
+proofs:
+	@passed=0; failed=0; \
+	for proof in $(PROOFS); do \
+	  if formal/run.sh $$proof PASS; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	if formal/run.sh crossing_phase_stuck FAIL; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); fi; \
+	echo "proofs: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Full sign-off from a clean checkout
 # Builds every stage to GDS and the hand-off views, runs the sign-off command
