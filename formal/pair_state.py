@@ -5,11 +5,11 @@ import argparse
 import json
 import sys
 
-STATE_CELLS = {
+FLIP_FLOPS = {
     "$ff", "$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce",
-    "$aldff", "$aldffe", "$dffsr", "$dffsre", "$dlatch", "$adlatch",
-    "$dlatchsr", "$anyinit",
+    "$aldff", "$aldffe", "$dffsr", "$dffsre", "$anyinit",
 }
+LATCHES = {"$dlatch", "$adlatch", "$dlatchsr"}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("source")
@@ -30,10 +30,14 @@ def fail(message):
     sys.exit(1)
 
 
-# Flip-flop and latch bits of the gold copy are paired by name with those of
-# the gate copy and assumed equal in the first step, so that both copies
-# start from one arbitrary state. Bits that opt_merge has shared need no
-# pair, and inputs named with --low are assumed low in the first step.
+# Flip-flop bits of the gold copy are paired by name with those of the gate
+# copy and assumed equal in the first step, so that both copies start from
+# one arbitrary state. A pair is made only where both flip-flops are of one
+# kind: where the mutant removes a reset, the gate copy's flip-flop starts
+# free, while the gold copy's is held by its reset. Latches are left free,
+# since the clock gates open them on the low clock phase before any edge.
+# Bits that opt_merge has shared need no pair, and inputs named with --low
+# are assumed low in the first step.
 
 # Name every bit after the public wires that carry it
 names = {}
@@ -44,14 +48,16 @@ for name, net in netnames.items():
         if isinstance(bit, int):
             names.setdefault(bit, []).append((name, index))
 
-# Collect the state bits
+# Collect the state bits and the kind of cell that holds each
 state_bits = []
+kind = {}
 for name, cell in cells.items():
-    if cell["type"] not in STATE_CELLS:
+    if cell["type"] not in FLIP_FLOPS | LATCHES:
         continue
     for bit in cell["connections"]["Q"]:
         if isinstance(bit, int):
             state_bits.append(bit)
+            kind[bit] = cell["type"]
 
 # Pair each gold bit with the state bit of the same name in the gate copy
 state_set = set(state_bits)
@@ -59,6 +65,9 @@ gold = []
 gate = []
 covered = set()
 unpaired = []
+left_free = set()
+pairs = set()
+free = 0
 for bit in state_bits:
     for name, index in names.get(bit, []):
         if not name.startswith("gold."):
@@ -66,11 +75,26 @@ for bit in state_bits:
         twin_name = "gate." + name[len("gold."):]
         twin = netnames.get(twin_name, {"bits": []})["bits"]
         if index >= len(twin) or twin[index] not in state_set:
-            unpaired.append(f"{name}[{index}]")
+            if bit not in left_free:
+                unpaired.append(f"{name}[{index}] has no state twin")
+            left_free.add(bit)
             covered.add(bit)
             continue
         covered.update((bit, twin[index]))
-        if twin[index] != bit:
+        if twin[index] == bit:
+            continue
+        if kind[bit] in LATCHES:
+            if bit not in left_free:
+                free += 1
+            left_free.add(bit)
+            continue
+        if kind[bit] != kind[twin[index]]:
+            if bit not in left_free:
+                unpaired.append(f"{name}[{index}] is {kind[bit]}, its twin {kind[twin[index]]}")
+            left_free.add(bit)
+            continue
+        if (bit, twin[index]) not in pairs:
+            pairs.add((bit, twin[index]))
             gold.append(bit)
             gate.append(twin[index])
 
@@ -130,6 +154,6 @@ if left:
 with open(arguments.target, "w") as stream:
     json.dump(design, stream)
 
-print(f"pair_state: {len(gold)} state bits paired, {len(unpaired)} gold bits without a gate twin, {len(arguments.low)} inputs low at start")
+print(f"pair_state: {len(gold)} flip-flop bits paired, {free} latch bits free, {len(arguments.low)} inputs low at start")
 for label in unpaired:
-    print(f"pair_state: no twin for {label}")
+    print(f"pair_state: left free: {label}")
