@@ -882,6 +882,101 @@ checks to fail on them.
 The design is one flat level, so no flat timing script across a hierarchy is
 needed.
 
+Equivalence proofs
+------------------
+
+Some mutants of the sign-off draws change state that no port can see, so no
+bench test can catch them. For these, ``make proofs`` proves that the mutated
+RTL gives the same outputs as the RTL under every input sequence. It is not
+part of CI and takes about 13 minutes on one core. Each file in ``formal/``
+applies one mutant with ``sed`` to a copy of the RTL under
+``build/formal/``, builds a miter of the two copies with Yosys and proves it
+with ABC's PDR through SymbiYosys (``formal/run.sh NAME`` runs one file). An
+entry passes only when PDR ends in a proof. A counterexample, an undecided
+result, a tool error or the time limit of 30 minutes fails the target. The
+last entry applies a mutant that the ports do see (``last_phase`` stuck at
+3'b111) and must end in a counterexample.
+
+The proof model is built as follows:
+
+* Every flip-flop, latch and asynchronous reset is put on one global time
+  step (``clk2fflogic``). ``clk``, ``cfg_clk`` and the resets are free inputs,
+  so any input can change at any time relative to the clock edges.
+* The kit's clock gate ``sg13g2_slgcp_1`` is modelled by its function in
+  ``formal/sg13g2_slgcp_1.v``: a latch that is open while CLK is low holds
+  GATE | SCE, and GCLK is CLK AND the latch.
+* Both copies start from one arbitrary state with ``rst_n`` low. Logic that
+  is the same in both copies and does not depend on the mutant is merged,
+  and every other flip-flop is paired by name and assumed equal in the first
+  step. A flip-flop whose reset the mutant removes starts free in the
+  mutant, and the clock-gate latches start free in both copies.
+* ``test_mode`` and ``scan_en`` are 0, as in functional use, and the raw
+  reset enters through ``djc_reset_sync``, so the logic under proof leaves
+  reset as it does in the block.
+* The lane SRAM macros are cut out. Both copies read one macro, and every
+  macro pin of the two copies is compared.
+
+A proof of a part of the block holds for the block, because the rest of the
+design is the same in both copies. Where a proof assumes something of its
+inputs, another proof in the table shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - proof
+     - mutants
+     - what is proved
+   * - ``crossing_last_read``
+     - 101 of seed 7
+     - ``djc_crossing`` behind its reset synchronizer, every output
+   * - ``lane_cal_accept``
+     - 96 of seed 2, 103 of seed 5
+     - one lane (task per lane 1 and 2) with the region sum: every lane and
+       region output, and ``cal_accept`` whenever the synchronized reset is
+       high
+   * - ``weight_reset_accept``
+     - 96 of seed 2, 103 of seed 5
+     - two ``djc_weight`` copies whose ``cal_accept`` differs only while the
+       synchronized reset is low: equal ``accept``, ``energy``, ``moment1``
+       and ``cone``, equal ``w1_accept``, and equal W1 registers whenever
+       ``w1_accept`` is high
+   * - ``crossing_clear_rules``
+     - (lemma)
+     - every cone's four clear leaves are equal, and no snapshot comes
+       before the first clear since power-up unless with it
+   * - ``cone_acc_enable``
+     - 90 of seed 3, 95 and 104 of seed 6, 98 of seed 4
+     - ``djc_cone`` of the mutated cone, every output, under the clear rules
+   * - ``regs_threshold_gate``
+     - 6 of seed 6
+     - ``djc_regs``, ``djc_crossing`` and ``djc_region``: every output, and
+       the region threshold whenever ``frame_functional`` is high
+   * - ``moment_threshold``
+     - 6 of seed 6
+     - two ``djc_moment`` copies whose threshold differs only while
+       ``in_valid`` is low: equal frame outputs
+
+The lane mutants make ``cal_accept`` load at a ``clk`` edge that coincides
+with the fall of ``rst_n``. The weighting pipeline then loads its W1
+registers in one copy only, and the region adds one word that the reset
+discards. The weight proof leaves out ``moment2``, whose 26-bit product of
+the W1 registers makes PDR stall. ``moment2`` is loaded through the W2 clock
+gate, whose enable ``w1_accept`` is proved equal, with one function of the
+W1 registers, which are proved equal whenever that enable is high. Since both
+copies start equal, ``moment2`` stays equal.
+
+The threshold mutant clocks row 0 of the threshold table on the falling edge
+of ``clk``, half a cycle early. A threshold write needs ``LOAD_ACTIVE``, so no
+functional frame reads the row then. The moment proof cuts the mean and
+variance registers (``mean_m3``, ``variance_window_m5``,
+``variance_overflow_m5``), which are shared by the two copies, and leaves them
+free, which only adds behaviour.
+
+The cone mutants set the accumulator's clock enable to 1. The accumulator
+then adds a zero carry-save pair where it would hold, except in the first
+cycle after power-up, whose sum the first clear discards.
+
 Weaknesses and open points
 --------------------------
 
@@ -895,13 +990,10 @@ Weaknesses and open points
      - The register matters only while the phase counter is not aligned,
        when no crossing is functional, and alignment loads it with the
        same value in both designs (run record "Mutants at eight cones").
-       The argument rests on a probe and on reading the RTL, not on a
-       proof.
-   * - mutant 96 of seed 2: ``g_lane[1].lane_input.cal_accept`` never
-       reset
-     - The flag differs only from the reset's fall to the next ``clk``
-       edge, while its one control load is held in reset. The argument
-       rests on a probe and on reading the RTL, not on a proof.
+       It has no proof. The crossing control alone is not equivalent,
+       because its clear, snapshot and select strobes run on another phase
+       until the first marker after a reset (run record "Equivalence
+       proofs of mutants").
    * - cone accumulator placement
      - The placer spreads each cone's accumulator over about 900 um in
        bit slices, because the lanes' broadcast and the rank unit's

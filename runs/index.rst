@@ -181,6 +181,16 @@ reset of the signals that reach the SRAM pins.
      -
      -
      - `Mutants at eight cones <mutants.rst>`_
+   * - f1
+     - 8
+     - equivalence proofs: 9 surviving mutants proved, 1 open
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Equivalence proofs of mutants <mutant-proofs.rst>`_
    * - p7
      - 8
      - placement
