@@ -6,12 +6,14 @@ set target {}
 set parameters {}
 set low {}
 set cuts {}
+set drives {}
 foreach {option value} [lrange $argv 1 end] {
   switch -- $option {
     -mutate { set target $value }
     -set { lappend parameters -G $value }
     -low { lappend low $value }
     -cut { lappend cuts $value }
+    -drive { lappend drives {*}[split $value =] }
     default { error "unknown option $option" }
   }
 }
@@ -87,6 +89,13 @@ yosys opt_clean
 foreach net $cuts {
   yosys cutpoint w:$net
 }
+
+# Drive nets from a signal of the scope in place of their own logic
+yosys cd $top
+foreach {net source} $drives {
+  yosys connect -set $net $source
+}
+yosys cd
 yosys opt_clean
 yosys write_json $top.json
 set arguments [list --top $top]

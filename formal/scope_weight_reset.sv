@@ -3,13 +3,14 @@
 module scope_weight_reset
   import djc_pkg::*;
 (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       cal_accept,
-  input  logic       other_accept,
-  input  logic [9:0] cal_energy,
-  input  logic [7:0] cal_time,
-  input  logic [3:0] cal_cone
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        cal_accept,
+  input  logic        other_accept,
+  input  logic [9:0]  cal_energy,
+  input  logic [7:0]  cal_time,
+  input  logic [3:0]  cal_cone,
+  input  logic [25:0] other_product
 );
 
   logic rst_n_sync;
@@ -69,17 +70,27 @@ module scope_weight_reset
     assert (gold_accept == gate_accept);
     assert (gold_energy == gate_energy);
     assert (gold_moment1 == gate_moment1);
+    assert (gold_moment2 == gate_moment2);
     assert (gold_cone == gate_cone);
     assert (gold.w1_accept == gate.w1_accept);
   end
 
   // Stage W2 loads E*t^2 from the W1 registers only while w1_accept is
-  // high, through the same logic in both copies, so its inputs are required
-  // equal whenever w1_accept is high.
+  // high, so the registers are required equal whenever it is high.
   always_comb begin
     if (gold.w1_accept) begin
       assert (gold.w1_moment1 == gate.w1_moment1);
       assert (gold.w1_time == gate.w1_time);
+    end
+  end
+
+  // The proof drives the gate copy's E*t^2 product from other_product, which
+  // keeps one multiplier in the model. The copies form the product with the
+  // same logic, so it is tied to the gold copy's whenever their W1 registers
+  // are equal and left free otherwise, which only adds behaviour.
+  always_comb begin
+    if (gold.w1_moment1 == gate.w1_moment1 && gold.w1_time == gate.w1_time) begin
+      assume (other_product == gold.product[1]);
     end
   end
 
