@@ -925,7 +925,7 @@ Equivalence proofs
 Some mutants of the sign-off draws change state that no port can see, so no
 bench test can catch them. For these, ``make proofs`` proves that the mutated
 RTL gives the same outputs as the RTL under every input sequence. It is not
-part of CI and takes about 13 minutes on one core. Each file in ``formal/``
+part of CI and takes 13 to 17 minutes on one core. Each file in ``formal/``
 applies one mutant with ``sed`` to a copy of the RTL under
 ``build/formal/``, builds a miter of the two copies with Yosys and proves it
 with ABC's PDR through SymbiYosys (``formal/run.sh NAME`` runs one file). An
@@ -975,9 +975,8 @@ inputs, another proof in the table shows it.
    * - ``weight_reset_accept``
      - 96 of seed 2, 103 of seed 5
      - two ``djc_weight`` copies whose ``cal_accept`` differs only while the
-       synchronized reset is low: equal ``accept``, ``energy``, ``moment1``
-       and ``cone``, equal ``w1_accept``, and equal W1 registers whenever
-       ``w1_accept`` is high
+       synchronized reset is low: every output, equal ``w1_accept``, and
+       equal W1 registers whenever ``w1_accept`` is high
    * - ``crossing_clear_rules``
      - (lemma)
      - every cone's four clear leaves are equal, and no snapshot comes
@@ -997,11 +996,16 @@ inputs, another proof in the table shows it.
 The lane mutants make ``cal_accept`` load at a ``clk`` edge that coincides
 with the fall of ``rst_n``. The weighting pipeline then loads its W1
 registers in one copy only, and the region adds one word that the reset
-discards. The weight proof leaves out ``moment2``, whose 26-bit product of
-the W1 registers makes PDR stall. ``moment2`` is loaded through the W2 clock
-gate, whose enable ``w1_accept`` is proved equal, with one function of the
-W1 registers, which are proved equal whenever that enable is high. Since both
-copies start equal, ``moment2`` stays equal.
+discards. The weight proof compares every output of ``djc_weight``,
+``moment2`` included. With a 26-bit E*t^2 multiplier in each copy, PDR
+stalls, so the proof keeps only the gold copy's. The gate copy's product is
+driven from a free input of the scope (option ``-drive`` of
+``formal/equivalence.tcl``), which is assumed equal to the gold copy's
+product whenever the two copies' ``w1_moment1`` and ``w1_time`` registers
+are equal, and is left free otherwise. Both copies form the product from these
+registers with the same logic, so the RTL meets the assumption at every
+step, not only when the W2 clock gate loads, and the free input only adds
+behaviour.
 
 The threshold mutant clocks row 0 of the threshold table on the falling edge
 of ``clk``, half a cycle early. A threshold write needs ``LOAD_ACTIVE``, so no

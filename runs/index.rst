@@ -371,3 +371,13 @@ reset of the signals that reach the SRAM pins.
      - 0
      - 807,080
      - `Release 1.1 ECO <jet-count-eco.rst>`_
+   * - f2
+     - 8
+     - equivalence proofs: 9 surviving mutants proved, the weight proof with ``moment2``, 1 open
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Equivalence proofs of mutants <mutant-proofs.rst>`_

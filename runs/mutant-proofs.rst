@@ -4,16 +4,18 @@ Equivalence proofs of mutants
 
 Run f1 is ``make proofs`` on the RTL at 8 cones. It proves, for nine
 surviving mutants of the draws with seeds 2 to 7, that the mutated RTL gives
-the same outputs as the RTL under every input sequence. The specification's
-section "Equivalence proofs" describes the proof model and the files. One
-survivor, ``crossing.last_phase`` never reset (mutant 3 of seed 2), is still
-open.
+the same outputs as the RTL under every input sequence, except for the last
+step of the lane mutants, from the W1 registers to ``moment2``, which f1
+left to an argument. Run f2 repeats ``make proofs`` with that step in the
+weight proof. The specification's section "Equivalence proofs" describes the
+proof model and the files. One survivor, ``crossing.last_phase`` never reset
+(mutant 3 of seed 2), is still open.
 
 Results
 =======
 
 Every proof uses ABC's PDR (``abc pdr`` in SymbiYosys) on one core, with no
-depth bound. Times are wall clock, including Yosys.
+depth bound. Times are those of run f2, wall clock, including Yosys.
 
 .. list-table::
    :header-rows: 1
@@ -33,32 +35,33 @@ depth bound. Times are wall clock, including Yosys.
      - proved, both tasks
    * - ``weight_reset_accept``
      - 96 (2), 103 (5)
-     - 1 s
-     - proved, without ``moment2`` (below)
+     - 3 s
+     - proved, every output
    * - ``crossing_clear_rules``
      - lemma for the cone proofs
-     - 1 s
+     - under 1 s
      - proved
    * - ``cone_acc_enable``
      - 90 (3), 98 (4), 95 and 104 (6)
-     - 52 s
+     - 50 s
      - proved, four tasks
    * - ``regs_threshold_gate``
      - 6 (6)
-     - 672 s
+     - 954 s
      - proved
    * - ``moment_threshold``
      - 6 (6)
-     - 3 s
+     - 4 s
      - proved
    * - ``crossing_phase_stuck``
      - ``last_phase`` stuck at 3'b111, seen at the ports
      - 2 s
      - counterexample, as required
 
-The tool's lines for the threshold proof::
+The threshold proof took 672 s in f1 and 954 s in f2, with no change to
+that proof or to the RTL. The tool's lines for the weight proof in f2::
 
-   Property proved.  Time =   668.93 sec
+   Property proved.  Time =     2.20 sec
    summary: engine_0 (abc pdr) returned PASS
    DONE (PASS, rc=0)
 
@@ -76,10 +79,42 @@ cleared, so the lane's output differs until the next edge. The proof was
 widened to the region sum, which is held in reset then, and a second proof
 covers the weighting pipeline. With ``moment2`` compared, that proof stopped
 at frame 5 of PDR for over 30 minutes, since the 26-bit product is computed
-in both copies from their own W1 registers. The proof now requires the W1
-registers equal whenever ``w1_accept`` is high, which closes in 1 s, and
-``moment2`` follows because it loads one function of those registers through
-a clock gate whose enable is proved equal.
+in both copies from their own W1 registers. In f1 the proof left out
+``moment2`` and required the W1 registers equal whenever ``w1_accept`` is
+high, which closed in 1 s. ``moment2`` was then argued to follow, because it
+loads one function of those registers through a clock gate whose enable is
+proved equal.
+
+For f2 the gate copy's product is driven from a free input of the scope,
+which removes its multiplier from the model. The input is assumed equal to
+the gold copy's product whenever both copies' ``w1_moment1`` and ``w1_time``
+are equal, and is free otherwise. The RTL meets this at every step, because
+both copies form the product with the same logic from those registers, so
+the model contains every behaviour of the RTL. The proof then compares
+``moment2`` as well and closes in 3 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - run
+     - weight proof compares
+     - time
+     - result
+   * - f1
+     - ``accept``, ``energy``, ``moment1``, ``cone``
+     - 1 s
+     - proved, ``moment2`` argued
+   * - f2
+     - every output, ``moment2`` included
+     - 3 s
+     - proved
+
+To see that the new check can fail, two altered copies of the scope were run
+outside the repository. With the assumption removed, PDR finds a
+counterexample on ``moment2`` at step 8. With the assumption kept, the gate
+copy's ``cal_time`` taken from a free input and only ``moment2`` compared, it
+finds one at step 9.
 
 The moment proof stopped at frame 14 for over 5 minutes while it carried the
 mean and variance arithmetic, which is shared by the two copies. Cutting the
@@ -105,5 +140,3 @@ Not proved
   outputs needs those three units and the moment unit in both copies, where
   the moment unit's products then differ between the copies while no word is
   valid. It was not run.
-- The step from the W1 registers to ``moment2`` in the weighting pipeline is
-  argued from the RTL as above, not checked by the tool.
