@@ -1,0 +1,19 @@
+// Kit cell models for the proofs
+
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  // Hold the enable while the clock is high
+  always @*
+    if (!CLK)
+      enable_latch = GATE | SCE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
