@@ -124,6 +124,7 @@ fourstate:
 # Each proof must end in PASS. The last entry applies a mutant that the ports
 # do see and must end in a counterexample, which shows that the method fails
 # where it should. Not part of CI.
+PROOF_DRIVERS := formal/ports/run.sh
 PROOFS := crossing_last_read crossing_clear_rules lane_cal_accept weight_reset_accept cone_acc_enable regs_threshold_gate moment_threshold
 
 proofs:
@@ -134,6 +135,10 @@ proofs:
 	done; \
 	if formal/run.sh crossing_phase_stuck FAIL; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); fi; \
+	for driver in $(PROOF_DRIVERS); do \
+	  if $$driver; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
 	echo "proofs: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
