@@ -1,0 +1,14 @@
+// Pipeline register as a wire
+
+module \$dff (CLK, D, Q);
+
+  parameter WIDTH = 1;
+  parameter CLK_POLARITY = 1'b1;
+
+  input CLK;
+  input [WIDTH-1:0] D;
+  output [WIDTH-1:0] Q;
+
+  assign Q = D;
+
+endmodule
