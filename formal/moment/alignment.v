@@ -1,8 +1,9 @@
 // Frame mask alignment
 
-// The cone field carries a tag, bit 3 high for a word loaded without
-// in_valid. Bit 3 of an output word then shows whether an unmasked word
-// ever came from such a cycle.
+// One bit in each third of the word carries a tag, high for a word loaded
+// without in_valid: cone bit 3, energy bit 13 and count bit 1. These bits
+// pass the pipeline unchanged, so an unmasked output word with a tag set
+// would have come from such a cycle. Each third has its own mask register.
 module alignment #(
   parameter INVERT = 0
 ) (
@@ -56,7 +57,11 @@ module alignment #(
     if (first)
       assume (!rst_n);
     assume (in_cone[3] == (INVERT ? in_valid : !in_valid));
+    assume (in_energy[13] == !in_valid);
+    assume (in_count[1] == !in_valid);
     assert (frame_data[3] == 1'b0);
+    assert (frame_data[17] == 1'b0);
+    assert (frame_data[47] == 1'b0);
   end
 
 endmodule

@@ -7,7 +7,7 @@ root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
 here=$root/formal/moment
 build=$root/build/formal/moment
 jobs=${JOBS:-3}
-limit=${TIME_LIMIT:-900}
+limit=${TIME_LIMIT:-600}
 failures=0
 
 mkdir -p "$build/models" "$build/logs" "$build/results"
@@ -116,7 +116,7 @@ prove alignment.sby inverted fail alignment_inverted_tag
 collect alignment_inverted_tag
 
 # Prove S1 <= 255 * E at the moment unit input, group by group
-groups="crossing weighting cone0 cone1 cone2 cone3 cone4 cone5 cone6 cone7 ranking"
+groups="crossing weighting lane_inputs lane_pair lane_triple lane_sum crossbar accumulator_add accumulator snapshot order selection ranking"
 for group in $groups; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n

@@ -1,18 +1,14 @@
 // Invariants behind the moment unit inputs
 
 // Each group is proved in its own run, with the groups before it taken as
-// assumptions and the groups after it left out. The order is crossing,
-// weighting, cones, ranking, and the cones are proved one at a time.
+// assumptions and the groups after it left out. The cone sums are split into
+// small steps because a solver cannot add several of these bounds through a
+// carry-save tree in one query.
 `ifndef UPSTREAM_GROUP
 `define UPSTREAM_GROUP 0
 `endif
 
-`ifndef UPSTREAM_CONE
-`define UPSTREAM_CONE 0
-`endif
-
 `define CHECK(group, property) if (`UPSTREAM_GROUP == group) assert (property); else if (`UPSTREAM_GROUP > group) assume (property);
-`define CHECK_CONE(cone, property) if (`UPSTREAM_GROUP == CONES && `UPSTREAM_CONE == cone) assert (property); else if (`UPSTREAM_GROUP > CONES) assume (property);
 
 module upstream_checks
   import djc_pkg::*;
@@ -27,8 +23,17 @@ module upstream_checks
 
   localparam int CROSSING = 1;
   localparam int WEIGHTING = 2;
-  localparam int CONES = 3;
-  localparam int RANKING = 4;
+  localparam int LANE_INPUTS = 3;
+  localparam int LANE_PAIR = 4;
+  localparam int LANE_TRIPLE = 5;
+  localparam int LANE_SUM = 6;
+  localparam int CROSSBAR = 7;
+  localparam int ACCUMULATOR_ADD = 8;
+  localparam int ACCUMULATOR = 9;
+  localparam int SNAPSHOT = 10;
+  localparam int ORDER = 11;
+  localparam int SELECTION = 12;
+  localparam int RANKING = 13;
 
   localparam int LANE_ENERGY = LANES * 1023;
   localparam int WINDOW_ENERGY = 3 * LANE_ENERGY;
@@ -37,10 +42,11 @@ module upstream_checks
   localparam int WORD_WIDTH = 4 + SUM_E_WIDTH + SUM_T_WIDTH + SUM_T2_WIDTH;
 
   // Check S1 <= 255 * E without overflow
-  // It is written as S1 + E <= 256 * E, because a shift keeps the sums of
-  // these bounds easy for the solver where a product by 255 does not.
-  function automatic logic time_bounded(input logic [31:0] energy, input logic [31:0] sum_t);
-    return {8'd0, sum_t} + {8'd0, energy} <= {energy, 8'd0};
+  // It is written as S1 + E <= 256 * E on 40-bit values, each widened where it
+  // is read. A product by 255, or a sum formed narrower and then widened,
+  // makes the sums of these bounds far harder for the solver.
+  function automatic logic time_bounded(input logic [39:0] energy, input logic [39:0] sum_t);
+    return sum_t + energy <= energy << 8;
   endfunction
 
   // Record the clear and snapshot history
@@ -115,45 +121,79 @@ module upstream_checks
   for (genvar lane = 0; lane < LANES; lane++) begin : g_weight
     always_comb begin
       if (djc_top.g_lane[lane].weight.w1_accept) begin
-        `CHECK(WEIGHTING, time_bounded(32'(djc_top.g_lane[lane].weight.w1_energy), 32'(djc_top.g_lane[lane].weight.w1_moment1)))
+        `CHECK(WEIGHTING, time_bounded(40'(djc_top.g_lane[lane].weight.w1_energy), 40'(djc_top.g_lane[lane].weight.w1_moment1)))
       end
       if (djc_top.g_lane[lane].weight.accept[0]) begin
-        `CHECK(WEIGHTING, time_bounded(32'(djc_top.g_lane[lane].weight.energy[0]), 32'(djc_top.g_lane[lane].weight.moment1[0])))
+        `CHECK(WEIGHTING, time_bounded(40'(djc_top.g_lane[lane].weight.energy[0]), 40'(djc_top.g_lane[lane].weight.moment1[0])))
       end
     end
   end
 
-  // Cones: crossbar pair, accumulator window and snapshot
+  // Cones: lane inputs, crossbar pair, accumulator and snapshot
   for (genvar cone = 0; cone < NUM_CONES; cone++) begin : g_sum
-    logic [31:0] crossbar_energy;
-    logic [31:0] crossbar_moment1;
-    logic [31:0] acc_energy;
-    logic [31:0] acc_moment1;
-    logic [31:0] snapshot_energy;
-    logic [31:0] snapshot_moment1;
+    logic [LANES-1:0][39:0] lane_energy;
+    logic [LANES-1:0][39:0] lane_moment1;
+    logic [39:0] lane_energy_sum;
+    logic [39:0] lane_moment1_sum;
+    logic [39:0] tree_energy;
+    logic [39:0] tree_moment1;
+    logic [39:0] crossbar_energy;
+    logic [39:0] crossbar_moment1;
+    logic [39:0] acc_energy;
+    logic [39:0] acc_moment1;
+    logic [39:0] snapshot_energy;
+    logic [39:0] snapshot_moment1;
 
-    assign crossbar_energy = 32'(djc_top.g_cone[cone].accumulator.xb_energy_sum) + 32'(djc_top.g_cone[cone].accumulator.xb_energy_carry) * 32'd2;
-    assign crossbar_moment1 = 32'(djc_top.g_cone[cone].accumulator.xb_moment1_sum) + 32'(djc_top.g_cone[cone].accumulator.xb_moment1_carry) * 32'd2;
-    assign acc_energy = 32'(djc_top.g_cone[cone].accumulator.acc_energy);
-    assign acc_moment1 = 32'(djc_top.g_cone[cone].accumulator.acc_moment1);
-    assign snapshot_energy = 32'(djc_top.g_cone[cone].accumulator.energy);
-    assign snapshot_moment1 = 32'(djc_top.g_cone[cone].accumulator.sum_t);
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      assign lane_energy[lane] = 40'(djc_top.g_cone[cone].accumulator.energy_in[lane]);
+      assign lane_moment1[lane] = 40'(djc_top.g_cone[cone].accumulator.moment1_in[lane]);
+
+      always_comb begin
+        `CHECK(LANE_INPUTS, lane_energy[lane] <= 1023)
+        `CHECK(LANE_INPUTS, time_bounded(lane_energy[lane], lane_moment1[lane]))
+      end
+    end
+
+    assign lane_energy_sum = lane_energy[0] + lane_energy[1] + lane_energy[2] + lane_energy[3];
+    assign lane_moment1_sum = lane_moment1[0] + lane_moment1[1] + lane_moment1[2] + lane_moment1[3];
+    assign tree_energy = 40'(djc_top.g_cone[cone].accumulator.energy_x ^ djc_top.g_cone[cone].accumulator.energy_y ^ djc_top.g_cone[cone].accumulator.energy_z)
+                         + 40'((djc_top.g_cone[cone].accumulator.energy_x & djc_top.g_cone[cone].accumulator.energy_y)
+                               | (djc_top.g_cone[cone].accumulator.energy_x & djc_top.g_cone[cone].accumulator.energy_z)
+                               | (djc_top.g_cone[cone].accumulator.energy_y & djc_top.g_cone[cone].accumulator.energy_z)) * 40'd2;
+    assign tree_moment1 = 40'(djc_top.g_cone[cone].accumulator.moment1_x ^ djc_top.g_cone[cone].accumulator.moment1_y ^ djc_top.g_cone[cone].accumulator.moment1_z)
+                          + 40'((djc_top.g_cone[cone].accumulator.moment1_x & djc_top.g_cone[cone].accumulator.moment1_y)
+                                | (djc_top.g_cone[cone].accumulator.moment1_x & djc_top.g_cone[cone].accumulator.moment1_z)
+                                | (djc_top.g_cone[cone].accumulator.moment1_y & djc_top.g_cone[cone].accumulator.moment1_z)) * 40'd2;
+    assign crossbar_energy = 40'(djc_top.g_cone[cone].accumulator.xb_energy_sum) + 40'(djc_top.g_cone[cone].accumulator.xb_energy_carry) * 40'd2;
+    assign crossbar_moment1 = 40'(djc_top.g_cone[cone].accumulator.xb_moment1_sum) + 40'(djc_top.g_cone[cone].accumulator.xb_moment1_carry) * 40'd2;
+    assign acc_energy = 40'(djc_top.g_cone[cone].accumulator.acc_energy);
+    assign acc_moment1 = 40'(djc_top.g_cone[cone].accumulator.acc_moment1);
+    assign snapshot_energy = 40'(djc_top.g_cone[cone].accumulator.energy);
+    assign snapshot_moment1 = 40'(djc_top.g_cone[cone].accumulator.sum_t);
 
     always_comb begin
+      `CHECK(LANE_INPUTS, tree_energy == lane_energy_sum)
+      `CHECK(LANE_INPUTS, tree_moment1 == lane_moment1_sum)
+      `CHECK(LANE_INPUTS, (lane_energy_sum == 0 && lane_moment1_sum == 0) || |djc_top.g_cone[cone].accumulator.match)
+      `CHECK(LANE_PAIR, time_bounded(lane_energy[0] + lane_energy[1], lane_moment1[0] + lane_moment1[1]))
+      `CHECK(LANE_TRIPLE, time_bounded(lane_energy[0] + lane_energy[1] + lane_energy[2], lane_moment1[0] + lane_moment1[1] + lane_moment1[2]))
+      `CHECK(LANE_SUM, time_bounded(lane_energy_sum, lane_moment1_sum))
       if (stepped) begin
-        `CHECK_CONE(cone, crossbar_energy <= LANE_ENERGY)
-        `CHECK_CONE(cone, time_bounded(crossbar_energy, crossbar_moment1))
-        `CHECK_CONE(cone, djc_top.g_cone[cone].accumulator.xb_hit || (crossbar_energy == 0 && crossbar_moment1 == 0))
+        `CHECK(CROSSBAR, crossbar_energy <= LANE_ENERGY)
+        `CHECK(CROSSBAR, time_bounded(crossbar_energy, crossbar_moment1))
+        `CHECK(CROSSBAR, djc_top.g_cone[cone].accumulator.xb_hit || (crossbar_energy == 0 && crossbar_moment1 == 0))
       end
+      `CHECK(ACCUMULATOR_ADD, djc_top.g_cone[cone].accumulator.next_energy == SUM_E_WIDTH'(40'(djc_top.g_cone[cone].accumulator.feedback_energy) + crossbar_energy))
+      `CHECK(ACCUMULATOR_ADD, djc_top.g_cone[cone].accumulator.next_moment1 == SUM_T_WIDTH'(40'(djc_top.g_cone[cone].accumulator.feedback_moment1) + crossbar_moment1))
       if (started && since <= 3'd2) begin
-        `CHECK_CONE(cone, acc_energy <= LANE_ENERGY * since)
-        `CHECK_CONE(cone, time_bounded(acc_energy, acc_moment1))
+        `CHECK(ACCUMULATOR, acc_energy <= LANE_ENERGY * since)
+        `CHECK(ACCUMULATOR, time_bounded(acc_energy, acc_moment1))
       end
       if (snapped) begin
-        `CHECK_CONE(cone, snapshot_energy <= WINDOW_ENERGY)
-        `CHECK_CONE(cone, time_bounded(snapshot_energy, snapshot_moment1))
-        `CHECK_CONE(cone, djc_top.g_cone[cone].accumulator.energy_compare[0] == djc_top.g_cone[cone].accumulator.energy)
-        `CHECK_CONE(cone, djc_top.g_cone[cone].accumulator.energy_compare[1] == djc_top.g_cone[cone].accumulator.energy)
+        `CHECK(SNAPSHOT, snapshot_energy <= WINDOW_ENERGY)
+        `CHECK(SNAPSHOT, time_bounded(snapshot_energy, snapshot_moment1))
+        `CHECK(SNAPSHOT, djc_top.g_cone[cone].accumulator.energy_compare[0] == djc_top.g_cone[cone].accumulator.energy)
+        `CHECK(SNAPSHOT, djc_top.g_cone[cone].accumulator.energy_compare[1] == djc_top.g_cone[cone].accumulator.energy)
       end
     end
   end
@@ -165,7 +205,7 @@ module upstream_checks
         if (first_cone != second_cone && second_cone != third_cone && first_cone != third_cone) begin : g_order
           always_comb begin
             if (snapped_before && djc_top.rank.beaten_by[second_cone][first_cone] && djc_top.rank.beaten_by[third_cone][second_cone]) begin
-              `CHECK(RANKING, djc_top.rank.beaten_by[third_cone][first_cone])
+              `CHECK(ORDER, djc_top.rank.beaten_by[third_cone][first_cone])
             end
           end
         end
@@ -182,10 +222,10 @@ module upstream_checks
 
     always_comb begin
       if (snapped_before) begin
-        `CHECK(RANKING, (select & (select - 1'b1)) == '0)
+        `CHECK(SELECTION, (select & (select - 1'b1)) == '0)
       end
       if (held) begin
-        `CHECK(RANKING, time_bounded(32'(entry[4 +: SUM_E_WIDTH]), 32'(entry[4 + SUM_E_WIDTH +: SUM_T_WIDTH])))
+        `CHECK(RANKING, time_bounded(40'(entry[4 +: SUM_E_WIDTH]), 40'(entry[4 + SUM_E_WIDTH +: SUM_T_WIDTH])))
       end
     end
   end
@@ -204,7 +244,7 @@ module upstream_checks
   // Moment unit input: S1 <= 255 * E on every valid word
   always_comb begin
     if (moment_valid) begin
-      `CHECK(RANKING, time_bounded(32'(moment_energy), 32'(moment_sum_t)))
+      `CHECK(RANKING, time_bounded(40'(moment_energy), 40'(moment_sum_t)))
     end
   end
 
