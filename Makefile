@@ -123,8 +123,9 @@ fourstate:
 # Equivalence proofs of mutants that no port can see
 # Each proof must end in PASS. The last entry applies a mutant that the ports
 # do see and must end in a counterexample, which shows that the method fails
-# where it should. Not part of CI.
-PROOF_DRIVERS := formal/ports/run.sh
+# where it should. The drivers in formal/ports and formal/moment run their
+# own lists the same way. Not part of CI.
+PROOF_DRIVERS := formal/ports/run.sh formal/moment/run.sh
 PROOFS := crossing_last_read crossing_clear_rules lane_cal_accept weight_reset_accept cone_acc_enable regs_threshold_gate moment_threshold
 
 proofs:

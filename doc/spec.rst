@@ -506,7 +506,10 @@ and holds it to 1.5% per rail. The chip's grid, from its supply pads to the
 feed points, must keep its own drop within the other 1.5%. The grid currents
 are held to the technology LEF's DC current densities.
 
-The clock tree has at most 8 sinks on a leaf. Registers on port paths stay
+The clock tree has at most 8 loads on any net, leaves and trunk alike. The
+tree builder leaves out the buffers of upper levels that are short, so a net
+that it leaves with more loads is split by the flow into groups of 8 with a
+buffer of the same cell each. Registers on port paths stay
 within 500 ps of the mean arrival. The SRAM clock pins may be clocked earlier
 than the registers around them, where the timing reports show that this
 helps the read path and the macro input hold.
@@ -715,8 +718,11 @@ Testbench runs
 
 The testbench (``tb/djc_top_tb.sv``) replays vectors that the model
 generates (``tests/cases/generate.py`` and its output in ``tests/cases/``).
-Each run is selected by a plusarg, and the twelve runs together take under
-40 s. The lane SRAMs are simulated by the bench's own model
+Each run is selected by a plusarg. Sign-off allows twelve bench entries, so
+``jet_count`` follows ``withdrawn`` and ``datapath`` follows ``ties`` in one
+simulation each, after both resets (``+next``). The fourteen runs together
+simulate in under a second (``rtl_simulation_s`` 0.61 in run s7). The lane
+SRAMs are simulated by the bench's own model
 (``tb/models/``), which reads and writes as the kit's model does and raises
 an error when an enable, write, read or address pin changes away from a
 rising ``A_CLK`` edge while the macro is enabled.
@@ -834,11 +840,14 @@ hold ``hits_per_cycle`` at 4.0 or more, ``frames_per_crossing`` at exactly
      - every bench run passes, ``hits_per_cycle`` 4.0,
        ``frames_per_crossing`` 1.0, ``latency_cycles`` 16,
        ``latency_spread_cycles`` 0. 30 of 30 mutants caught over all
-       modules and 20 of 20 in control logic (run m1). 100% of lines and
+       modules and 20 of 20 in control logic (run s7). 100% of lines and
        of branches covered.
-   * - the same with ``--seed 2``, without coverage
-     - 29 of 30 caught over all modules (96.7%) and 19 of 20 in control
-       logic (95%), run m2
+   * - ``--only mutants`` with ``--seed 2`` to ``--seed 10`` (run m4)
+     - 27 to 30 of 30 over all modules and 18 to 19 of 20 in control
+       logic. The survivors of seeds 2 to 7 are each caught by a test or
+       proved in ``make proofs``, except those listed below. Seeds 8 to 10
+       were drawn once and are recorded as they came out (run record
+       "Release 1.2: bench and rebuild").
 
 Project scripts
 ---------------
@@ -850,9 +859,9 @@ command and then ``make final-checks``, which repeats those four, with the
 scan shift on the final layout, and adds the grid current check, the view
 check and the clock figures. Sign-off's fault check damages copies of the
 database and the views with the scripts in ``tests/faults/`` (merged
-replicas, a turned macro, two swapped north pins, a moved abstract pin and
-a shifted timing arc) and requires the fanout, floorplan, pin order and view
-checks to fail on them.
+replicas, a turned macro, two swapped north pins, a moved abstract pin, a
+widened abstract obstruction and a shifted timing arc) and requires the
+fanout, floorplan, pin order, abstract and view checks to fail on them.
 
 .. list-table::
    :header-rows: 1
@@ -860,19 +869,19 @@ checks to fail on them.
 
    * - script
      - covers
-     - result (placed database, or the final layout of run r4)
+     - result (the final layout of release 1.2)
    * - ``scripts/check_fanout.tcl``
      - sinks of every register output through buffers, inverters and delay
        cells, against the limit of 24, with the reset synchronizers listed
        apart
-     - pass, worst 24 sinks
+     - pass on release 1.2's final layout (run c6), worst 23 sinks
    * - ``scripts/check_floorplan.tcl``
      - utilization setting and value at the floorplan, 2:1 outline, macro
        orientation, corners and order, keep-outs and cells inside them,
        north-edge pin order and positions, pin sides, top routing layer,
        every flip-flop a scan flip-flop, eight chains of one domain each,
        chain ends, flip-flops off the chains
-     - pass, 53.1% at the floorplan, 58.9% placed
+     - pass on run c6, 53.4% at the floorplan (release 1.0: 53.1%)
    * - ``scripts/fourstate.sh``
      - an Icarus simulation of the RTL with the kit's SRAM and clock gate
        models from an all-unknown start, with table loading, traffic, a
@@ -884,36 +893,42 @@ checks to fail on them.
      - the placed netlist simulated in Verilator, a pattern shifted through
        all eight chains at 20 MHz, each chain's measured length compared
        with the database, no inversion and one clock per chain
-     - pass, 8 chains, 5,214 flip-flops
+     - pass on run c6's final layout, 8 chains, 5,247 flip-flops
    * - ``scripts/check_em.tcl``
      - every grid segment current of sign-off's IR-drop analysis against
        the technology LEF's ``DCCURRENTDENSITY``, each wire taken at the
        narrowest width of its rail on that layer and each via at the fewest
        cuts of its rail on that cut layer, so no limit is larger than the
        real one
-     - pass on run s3, worst segment at 14.9% of its limit
+     - pass on run c6, worst segment at 15.8% of its limit
    * - ``scripts/pin_order_file.tcl``
      - the north-edge pin order file of the hand-off, read from the final
        layout, with every pin checked against the order, the 4.0 um pitch,
        the north edge and Metal4
-     - pass on the final layout of run r4, 183 pins
+     - pass on the final layout of run c6, 183 pins
    * - ``scripts/power_sources.tcl``
      - the IR-drop feed points, generated from the floorplan where the
        chip's TopMetal2 straps (every 50 um, alternating ``VSS`` and
        ``VDD``, so 100 um for each rail) cross the block's TopMetal1 straps
        of the same net, written to ``signoff/djc_top.power.toml``
      - generated from the 8-cone floorplan; 216 points on ``VSS`` and 207
-       on ``VDD``. Run s3's static drop is 0.101% (1.21 mV) at worst.
+       on ``VDD``. Release 1.2's static drop is 0.084% (1.01 mV) at worst
+       (run c7).
    * - ``scripts/check_views.tcl``
      - the hand-off abstract's pins, sides, layers, order and obstructions
        against the final layout, and the slow and fast timing models, each
        in a chip-level context with the specified port budgets, against the
        block's flat timing at that corner, per port group, within 20 ps
-     - pass on the final layout of run r4, every group within 15 ps
+     - pass on the final layout of run c6, every group within 15.4 ps
+   * - ``flow/abstract.tcl``
+     - every obstruction of the written abstract against the area that
+       release 1.0's abstract reserves (x from 20.16 to 1778.065 um, the
+       full height, on every layer), then that area in its place
+     - pass on run c6, 6 obstructions held
    * - ``scripts/clock_figures.tcl``
      - insertion delay and skew of the ``clk`` and ``cfg_clk`` trees at the
        slow and fast corners, registers and SRAM clock pins apart
-     - on run r4, ``clk`` registers 2.134 ns mean and 0.441 ns skew at the
+     - on run c6, ``clk`` registers 2.216 ns mean and 0.463 ns skew at the
        slow corner
 
 The design is one flat level, so no flat timing script across a hierarchy is
@@ -925,7 +940,8 @@ Equivalence proofs
 Some mutants of the sign-off draws change state that no port can see, so no
 bench test can catch them. For these, ``make proofs`` proves that the mutated
 RTL gives the same outputs as the RTL under every input sequence. It is not
-part of CI and takes 13 to 17 minutes on one core. Each file in ``formal/``
+part of CI. The files in ``formal/`` take 13 to 17 minutes on one core and
+the two drivers below about half an hour more. Each file in ``formal/``
 applies one mutant with ``sed`` to a copy of the RTL under
 ``build/formal/``, builds a miter of the two copies with Yosys and proves it
 with ABC's PDR through SymbiYosys (``formal/run.sh NAME`` runs one file). An
@@ -1018,6 +1034,31 @@ The cone mutants set the accumulator's clock enable to 1. The accumulator
 then adds a zero carry-save pair where it would hold, except in the first
 cycle after power-up, whose sum the first clear discards.
 
+Two more drivers run from ``make proofs``, each with its own notes in its
+folder:
+
+* ``formal/ports/run.sh`` works in SymbiYosys's multiclock mode, with the
+  resets free to change between any two edges and ``test_mode`` a free
+  constant. It proves that no ``cfg_clk`` edge samples ``pending`` and
+  ``done_synced`` high with ``compute_ready`` low, so forcing
+  ``compute_ready`` to 1 in ``ack_set`` (mutant 108 of seed 3) never changes
+  ``cfg_ack`` or ``cfg_rdata``. The proof assumes what the specified clocks
+  give: at most four ``clk`` edges between two ``cfg_clk`` edges. With free
+  clocks it finds a counterexample, as it should. For ``shift_lookup``
+  loaded on the other phase (mutant 98 of seed 5) it proves the parts, and
+  their composition is argued.
+* ``formal/moment/run.sh`` turns the moment unit's data registers into wires,
+  after a structure check that they form a balanced five-stage pipeline
+  with no enable or feedback and a proof that every word that reaches
+  ``frame_data`` came from a valid input, and compares the frame word of the
+  two copies as a function of the unit's inputs. It proves mutant 25 of seed
+  5 with no assumption. Mutants 25 of seed 6 and 16 of seed 7 hold only if
+  S1 <= 255 E at the unit's input, which follows from times of at most 255.
+  The driver proves that bound from reset in steps through the weighting,
+  the accumulators, the snapshot and the ranking, but three register steps
+  (crossbar pair, accumulator, snapshot) time out, so the driver fails and
+  those two mutants stay survivors.
+
 Weaknesses and open points
 --------------------------
 
@@ -1035,14 +1076,32 @@ Weaknesses and open points
        because its clear, snapshot and select strobes run on another phase
        until the first marker after a reset (run record "Equivalence
        proofs of mutants").
+   * - mutant 98 of seed 5 (93 of seed 9, 104 of seed 10):
+       ``shift_lookup`` loaded on the other phase
+     - The copies are proved equal wherever a frame uses them, and the
+       moment unit is proved to take the pileup fields only from their own
+       word (``formal/ports``). The step that joins the two proofs is
+       argued, so the mutant stays a survivor.
+   * - mutants 25 of seed 6 and 16 of seed 7: ``at_most_m2`` terms
+     - Proved only under the bound S1 <= 255 E at the moment unit's input.
+       Three steps of the bound's proof time out, so ``make proofs`` fails
+       on ``formal/moment/run.sh``.
+   * - survivors of seeds 8 to 10
+     - Seven mutants, recorded and not answered: ``w1_accept`` never reset,
+       ``first_crossbar`` inverted, a bit of the region overflow window, a
+       term of the variance rows, a cone's ``moment2`` input bit,
+       ``THRESHOLD[12]``'s row never reset, and ``first_read`` in the load
+       of ``shift_calibrate``, besides the ``shift_lookup`` mutant above,
+       drawn twice.
    * - cone accumulator placement
      - The placer spreads each cone's accumulator over about 900 um in
        bit slices, because the lanes' broadcast and the rank unit's
        selects join equal bits of all cones. The carry chain of the 30-bit
-       ``E*t*t`` sum then crosses the block, and it is the worst setup path
-       at every stage. The ECO stage buffers its single-size gates.
+       ``E*t*t`` sum then crosses the block. It was the worst setup path of
+       releases 1.0 and 1.1. In release 1.2 the worst is a ``JET_COUNT``
+       write into the counter's top bit, with 0.336 ns to spare.
    * - register fanout
-     - exactly at its limit of 24 on the final layout
+     - 23 on release 1.2's final layout, against the limit of 24
 
 Delayed-jet counter
 ===================
@@ -1084,11 +1143,11 @@ Releases
        and routed incrementally (run record "Release 1.1: the delayed-jet
        counter ECO")
    * - 1.2
-     - this commit line
+     - 1474658
      - release 1.1's function in the RTL, rebuilt from RTL to GDS with
        release 1.0's floorplan, pin order, grid, clock plan and scripts, and
-       a bench that catches or proves every survivor of the review draws
-       (run record "Release 1.2: bench and rebuild")
+       a bench and proofs that answer 19 of the 23 survivors of the review
+       draws (run record "Release 1.2: bench and rebuild")
 
 Each release is rebuilt from its own commit with ``make signoff`` in a clean
 clone beside the locked files. Release 1.1's commit also rebuilds release

@@ -9,8 +9,10 @@ corner. Before the clock tree, clocks are ideal and parasitics are estimated
 from placement. Area is the standard-cell area without the four SRAMs (181,237
 um2). An empty cell means the figure was not taken in that run. Rows p, r and
 x give the flow's own timing, and rows s and c sign-off's. Rows e are the ECO
-runs of release 1.1, with the flow's own timing. From run p7 on the flow
-extracts and times its corners as sign-off does.
+runs of release 1.1, with the flow's own timing. Rows m are mutant draws
+and rows f runs of ``make proofs``. From run p7 on the flow extracts and
+times its corners as sign-off does. Release 1.2 changed the RTL once more,
+to release 1.1's function, which the lock holds.
 
 The RTL is frozen from run s1 on: a later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Two changes came
@@ -181,16 +183,6 @@ reset of the signals that reach the SRAM pins.
      -
      -
      - `Mutants at eight cones <mutants.rst>`_
-   * - f1
-     - 8
-     - equivalence proofs: 9 surviving mutants proved, 1 open
-     -
-     -
-     -
-     -
-     -
-     -
-     - `Equivalence proofs of mutants <mutant-proofs.rst>`_
    * - p7
      - 8
      - placement
@@ -371,6 +363,16 @@ reset of the signals that reach the SRAM pins.
      - 0
      - 807,080
      - `Release 1.1 ECO <jet-count-eco.rst>`_
+   * - f1
+     - 8
+     - equivalence proofs: 9 surviving mutants proved, 1 open
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Equivalence proofs of mutants <mutant-proofs.rst>`_
    * - f2
      - 8
      - equivalence proofs: 9 surviving mutants proved, the weight proof with ``moment2``, 1 open
@@ -381,3 +383,113 @@ reset of the signals that reach the SRAM pins.
      -
      -
      - `Equivalence proofs of mutants <mutant-proofs.rst>`_
+   * - m3
+     - 8
+     - mutant draws of seeds 2 to 7 on the folded RTL: 23 survivors, seed 7 at 24 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2: bench and rebuild <release-1.2.rst>`_
+   * - r6
+     - 8
+     - release 1.2 from synthesis to views; the die grew one step, abandoned
+     - +0.180
+     - 0
+     - +0.050
+     - 0
+     - 0
+     -
+     - `Release 1.2: bench and rebuild <release-1.2.rst>`_
+   * - r7
+     - 8
+     - release 1.2 from the floorplan with release 1.0's outline, to views
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - `Release 1.2: bench and rebuild <release-1.2.rst>`_
+   * - s6
+     - 8
+     - full sign-off of r7: electrical failed (cfg_clk root fanout 16)
+     - +0.397
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 802,570
+     - `Release 1.2: bench and rebuild <release-1.2.rst>`_
+   * - r8
+     - 8
+     - release 1.2 from the tree, clock nets over 8 loads split, to views
+     - +0.336
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 802,525
+     - `Release 1.2: bench and rebuild <release-1.2.rst>`_
+   * - s7
+     - 8
+     - full sign-off of r8 with --record: SIGNOFF PASS
+     - +0.336
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 802,525
+     - `Release 1.2: bench and rebuild <release-1.2.rst>`_
+   * - m4
+     - 8
+     - mutant draws of seeds 2 to 10 after the bench work
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2: bench and rebuild <release-1.2.rst>`_
+   * - f3
+     - 8
+     - make proofs with the register-port driver: 9 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2: bench and rebuild <release-1.2.rst>`_
+   * - c6
+     - 8
+     - clean rebuild of 1474658 (release 1.2): SIGNOFF PASS and final checks
+     - +0.336
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 802,525
+     - `Release 1.2: bench and rebuild <release-1.2.rst>`_
+   * - c7
+     - 8
+     - signoff --release of release 1.2 on c6's build: SIGNOFF PASS
+     - +0.336
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 802,525
+     - `Release 1.2: bench and rebuild <release-1.2.rst>`_
+   * - f4
+     - 8
+     - moment-unit proofs: 21 passed, 3 register steps of the S1 bound timed out
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2: bench and rebuild <release-1.2.rst>`_
