@@ -10,7 +10,7 @@ from placement. Area is the standard-cell area without the four SRAMs (181,237
 um2). An empty cell means the figure was not taken in that run. Rows p, r and
 x give the flow's own timing, and rows s and c sign-off's. Rows e are the ECO
 runs of release 1.1, with the flow's own timing. Rows m are mutant draws
-and rows f runs of ``make proofs``. From run p7 on the flow extracts and
+and rows f runs of ``make proofs``. Row b is a power breakdown. From run p7 on the flow extracts and
 times its corners as sign-off does. Release 1.2 changed the RTL once more,
 to release 1.1's function, which the lock holds.
 
@@ -493,3 +493,13 @@ reset of the signals that reach the SRAM pins.
      -
      -
      - `Release 1.2: bench and rebuild <release-1.2.rst>`_
+   * - b1
+     - 8
+     - power breakdown of release 1.2's layout: 42.842 mW, clock 21.969
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.3: power at the same clock <release-1.3.rst>`_

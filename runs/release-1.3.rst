@@ -1,0 +1,212 @@
+=====================================
+Release 1.3: power at the same clock
+=====================================
+
+Release 1.3 lowers the block's power at release 1.2's function, clock,
+latency, ports, pin order, outline, floorplan, grid and abstract. This record
+starts with the breakdown of release 1.2's power, taken before any change.
+
+Breakdown of release 1.2 (run b1)
+=================================
+
+Run b1 is sign-off's power check alone on release 1.2's layout (the build of
+commit 1474658), with its own output folder::
+
+    signoff run signoff/djc_top.toml --only power -j 8 --out <folder>
+    PASS  power        4 of 4 items passed, 101 s
+    figures: power_mw=42.842
+
+The figure equals run c7's. ``scripts/power_breakdown.py`` sums the run's
+``power/instances.tsv`` by unit and by register group, and reads each clock
+gate's enable rate from the workload's activity. ``scripts/clock_census.tcl``
+counts the tree cells at each level of the final database.
+
+.. list-table:: Sign-off's groups, typical corner, workload (b1)
+   :header-rows: 1
+
+   * - group
+     - mW
+   * - all
+     - 42.842
+   * - clock (tree buffers, balancing loads, clock gates)
+     - 21.969
+   * - sequential (flip-flops, clock pins included)
+     - 14.087
+   * - combinational
+     - 3.967
+   * - SRAM macros
+     - 2.819
+   * - leakage (within the above)
+     - 0.012
+
+The clock tree is built from ``sg13g2_buf_16`` alone: 1,807 of them carry
+20.81 mW, and 343 balancing loads (37 ``buf_16``, 53 ``buf_8`` and 253
+inverters that drive nothing) another 0.92 mW. The 62 clock gates take 0.24
+mW. Register clock pins sit 15 to 19 buffers below the ``clk`` port.
+
+.. list-table:: Clock tree census of release 1.2 (b1, final database)
+   :header-rows: 1
+
+   * - clock
+     - levels
+     - tree cells
+     - balancing loads
+     - sinks
+   * - ``clk``
+     - 1 to 14
+     - 469 ``buf_16``, 62 clock gates (levels 6 to 15)
+     - 5
+     - none
+   * - ``clk``
+     - 15 to 19
+     - 1,319 ``buf_16``
+     - 336 (36 ``buf_16``, 51 ``buf_8``, 249 inverters)
+     - 5,153 register pins (levels 15 to 19), 4 SRAMs (19 and 20)
+   * - ``cfg_clk``
+     - 1 to 7
+     - 2 ``buf_4``, 2 ``dlygate4sd3_1``, 19 ``buf_16``
+     - 2 ``inv_1``
+     - 94 register pins (level 8)
+
+.. list-table:: Largest units (b1, instances.tsv; logic cells carry no unit name)
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - mW
+   * - clock tree buffers
+     - 1,811
+     - 20.816
+   * - logic and repair buffers
+     - 38,847
+     - 3.967
+   * - SRAM macros
+     - 4
+     - 2.819
+   * - moment unit registers
+     - 922
+     - 2.189
+   * - crossing registers
+     - 137
+     - 0.960
+   * - each cone's registers (8 cones)
+     - 272 each
+     - 0.890 to 0.928, 7.274 in all
+   * - clock tree balancing loads
+     - 343
+     - 0.919
+   * - ranking registers
+     - 250
+     - 0.720
+
+.. list-table:: Largest register groups (b1, all cones together)
+   :header-rows: 1
+
+   * - group
+     - flip-flops
+     - mW
+     - clock
+   * - XB ``xb_moment2_sum``, ``xb_moment2_carry``
+     - 424
+     - 2.262
+     - ``clk``, every edge
+   * - XB ``xb_moment1_sum``, ``xb_moment1_carry``
+     - 296
+     - 1.573
+     - ``clk``, every edge
+   * - XB ``xb_energy_sum``, ``xb_energy_carry``
+     - 168
+     - 0.896
+     - ``clk``, every edge
+   * - ``acc_moment2``
+     - 240
+     - 0.483
+     - ``acc_gate``, 34 to 37%
+   * - ``sum_t2``
+     - 240
+     - 0.460
+     - ``snapshot_gate``, 33%
+   * - ``rank.hold``
+     - 207
+     - 0.427
+     - ``hold_gate``, 33%
+   * - ``crossing.clear_leaf``
+     - 32
+     - 0.323
+     - ``clk``, every edge
+   * - ``jet_count_unit.count``
+     - 32
+     - 0.163
+     - ``clk``, every edge
+
+The 888 XB flip-flops take 4.73 mW, a third of the sequential power, at
+about 5.3 uW each against about 2 uW for a flip-flop behind a gate.
+
+Enable rates on the workload
+----------------------------
+
+The rate is the gated clock's edges for each ``clk`` edge. The candidate
+enables are computed from the registered event (``xb_hit`` and the counter's
+``counted``): an enable that is true in the cycle of an event or in the cycle
+after it is the event's duty plus its falling edges per cycle.
+
+.. list-table:: Gated groups of release 1.2 (b1)
+   :header-rows: 1
+
+   * - gate
+     - enable rate
+   * - cone ``acc_gate`` (8)
+     - 34.4 to 36.6%
+   * - cone ``snapshot_gate`` (8)
+     - 33.2%
+   * - lane ``in``, ``lookup``, ``rd`` and ``cal`` gates (16)
+     - 29.9%
+   * - weighting ``w1_gate`` and ``w2_gate`` (8)
+     - 13.7 to 14.9%
+   * - ``moment.pipeline_gate``
+     - 30.5%
+   * - ``rank.hold_gate``, ``region.output_gate``
+     - 33.2%
+   * - ``regs.access_gate``, ``result_gate``, ``table_gate``
+     - 2.4 to 2.9%
+   * - ``regs.threshold_entry`` row gates (16)
+     - 0.02%
+
+.. list-table:: Candidate enables (b1)
+   :header-rows: 1
+
+   * - group
+     - event
+     - event or the cycle after
+   * - XB pair of cones 0 to 7 (``xb_hit``)
+     - 1.70 to 4.89%
+     - 3.34 to 9.02%, 6.3% on average
+   * - ``JET_COUNT`` (``counted``; writes are rarer)
+     - 1.12%
+     - 2.12%
+
+Against the plan's estimates
+----------------------------
+
+The clock tree (estimate about 12 mW in leaf internal power and 8 mW in
+clock nets) measures 21.97 mW, the counter's flip-flops 0.163 mW against
+0.17, and the SRAMs 2.82 mW against 2.8. These agree.
+
+The XB enable disagrees by more than a third. The plan has a cone with no
+hit in about 89% of cycles and the pair gated in about 79%. The workload
+gives each cone a hit in 1.7 to 4.9% of cycles (about 1,160 matching hits
+over 4,011 cycles and 8 cones), so the pair is gated in 91 to 97% of cycles.
+The measure stands and is worth more than planned: with the XB flip-flops
+and their share of the leaves stopped in about 94% of cycles, the estimate
+is about 4.4 mW of sequential power and some of the leaves' 20.8 mW.
+
+No other ungated group of 32 or more flip-flops is worth 0.3 mW. The one
+above 0.3 mW, ``crossing.clear_leaf`` (32 flip-flops, 0.323 mW), changes in
+two cycles of three, so a gate would save nothing. The remaining ungated
+flip-flops (1,214 with the XB pairs) take 6.76 mW, of which the XB pairs
+take 4.73 and the counter 0.16. The counter's gate is kept as the plan's
+stated exception.
+
+The revised measures are, in order of their worth: the tree's buffer list
+(the ``buf_16`` leaves and balancing loads), the XB gates, and the counter's
+gate.
