@@ -9,6 +9,19 @@ synth = "build/djc_top/1_synth.v"
 odb = "build/djc_top/6_final.odb"
 gds = "build/djc_top/6_final.gds"
 
+# Power and timing goals of release 1.3
+[[goal]]
+figure = "power_mw"
+max = 35.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 13.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
 # Modes
 [[mode]]
 name = "func"
@@ -119,6 +132,13 @@ build = "tclsh tests/faults/widen_obstruction.tcl"
 command = "ABSTRACT_LEF=build/djc_top/views/djc_top.lef tclsh flow/abstract.tcl"
 says = "outside the reserved area"
 needs = ["build/djc_top/views/djc_top.lef"]
+
+# A cone's gated pair that keeps its power-up value
+[[fault]]
+name = "xb_hit_unreset"
+patch = "tests/faults/xb_hit_unreset.patch"
+build = "make synth"
+fails = "gatesim"
 
 # View check, each seen to fail on a damaged view
 [[fault]]
