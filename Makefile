@@ -120,13 +120,14 @@ scan-shift: $(BUILD_DIR)/3_place.odb
 fourstate:
 	scripts/fourstate.sh
 
-# Equivalence proofs of mutants that no port can see
-# Each proof must end in PASS. The last entry applies a mutant that the ports
-# do see and must end in a counterexample, which shows that the method fails
-# where it should. The drivers in formal/ports and formal/moment run their
-# own lists the same way. Not part of CI.
+# Equivalence proofs of mutants and gate enables that no port can see
+# Each proof must end in PASS. The entries of PROOF_COUNTEREXAMPLES apply a
+# change that the ports do see and must end in a counterexample, which shows
+# that the method fails where it should. The drivers in formal/ports and
+# formal/moment run their own lists the same way. Not part of CI.
 PROOF_DRIVERS := formal/ports/run.sh formal/moment/run.sh
-PROOFS := crossing_last_read crossing_clear_rules lane_cal_accept weight_reset_accept cone_acc_enable regs_threshold_gate moment_threshold
+PROOFS := crossing_last_read crossing_clear_rules lane_cal_accept weight_reset_accept cone_acc_enable cone_xb_enable jet_count_enable regs_threshold_gate moment_threshold
+PROOF_COUNTEREXAMPLES := crossing_phase_stuck cone_xb_gate_faults jet_count_gate_faults
 
 proofs:
 	@passed=0; failed=0; \
@@ -134,8 +135,10 @@ proofs:
 	  if formal/run.sh $$proof PASS; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); fi; \
 	done; \
-	if formal/run.sh crossing_phase_stuck FAIL; then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); fi; \
+	for proof in $(PROOF_COUNTEREXAMPLES); do \
+	  if formal/run.sh $$proof FAIL; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
 	for driver in $(PROOF_DRIVERS); do \
 	  if $$driver; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); fi; \

@@ -938,17 +938,25 @@ Equivalence proofs
 ------------------
 
 Some mutants of the sign-off draws change state that no port can see, so no
-bench test can catch them. For these, ``make proofs`` proves that the mutated
-RTL gives the same outputs as the RTL under every input sequence. It is not
-part of CI. The files in ``formal/`` take 13 to 17 minutes on one core and
-the two drivers below about half an hour more. Each file in ``formal/``
-applies one mutant with ``sed`` to a copy of the RTL under
+bench test can catch them, and the same holds for a clock gate that only saves
+power. For these, ``make proofs`` proves that the mutated RTL, or the RTL
+with a gate's enable tied to 1, gives the same outputs as the RTL under every
+input sequence. It is not part of CI. The files in ``formal/`` take 16 to
+30 minutes on one core, most of it in ``regs_threshold_gate``, and the two
+drivers below about 20 minutes more. Each file in ``formal/`` applies one
+mutant with ``sed`` to a copy of the RTL under
 ``build/formal/``, builds a miter of the two copies with Yosys and proves it
 with ABC's PDR through SymbiYosys (``formal/run.sh NAME`` runs one file). An
 entry passes only when PDR ends in a proof. A counterexample, an undecided
 result, a tool error or the time limit of 30 minutes fails the target. The
-last entry applies a mutant that the ports do see (``last_phase`` stuck at
-3'b111) and must end in a counterexample.
+entries of ``PROOF_COUNTEREXAMPLES`` apply changes that the ports do see, and
+every task in them must end in a counterexample:
+
+* ``crossing_phase_stuck``: ``last_phase`` stuck at 3'b111.
+* ``cone_xb_gate_faults``: ``xb_hit`` reset to 0, against the RTL and against
+  itself, and the XB pair gated by ``|match`` alone.
+* ``jet_count_gate_faults``: the counter's gate without its write term, and
+  without its event term.
 
 The proof model is built as follows:
 
@@ -961,8 +969,21 @@ The proof model is built as follows:
 * Both copies start from one arbitrary state with ``rst_n`` low. Logic that
   is the same in both copies and does not depend on the mutant is merged,
   and every other flip-flop is paired by name and assumed equal in the first
-  step. A flip-flop whose reset the mutant removes starts free in the
-  mutant, and the clock-gate latches start free in both copies.
+  step. A flip-flop whose reset the mutant removes, or whose reset value it
+  changes, starts free in the mutant, and the clock-gate latches start free
+  in both copies. Pairing two different reset values would contradict the
+  reset in the first step and prove the miter vacuously.
+* The cone proofs (option ``-unreset free`` of ``formal/equivalence.tcl``)
+  leave every flip-flop that has no reset free and independent in each
+  copy: the XB pair, the accumulator, the snapshot bank and the compare
+  copies. Neither copy can then rely on a power-up value, so a gated
+  register that keeps one gives a difference. The cone scope shows the
+  snapshot bank from its first write and 0 before it, because the bank
+  holds its power-up value until then in the block as well, and the ranking
+  passes it on only at ``select_load``, which follows a snapshot. Before
+  PDR, ABC retimes these miters and merges the registers that induction
+  proves equal (``dretime``, ``scorr``, ``dc2``). PDR alone took up to 23
+  minutes for one task. The files that must fail run PDR alone.
 * ``test_mode`` and ``scan_en`` are 0, as in functional use, and the raw
   reset enters through ``djc_reset_sync``, so the logic under proof leaves
   reset as it does in the block.
@@ -995,11 +1016,21 @@ inputs, another proof in the table shows it.
        equal W1 registers whenever ``w1_accept`` is high
    * - ``crossing_clear_rules``
      - (lemma)
-     - every cone's four clear leaves are equal, and no snapshot comes
-       before the first clear since power-up unless with it
+     - every cone's four clear leaves are equal, no snapshot comes before
+       the first clear since power-up unless with it, and neither is raised
+       while the synchronized reset is low
    * - ``cone_acc_enable``
      - 90 of seed 3, 95 and 104 of seed 6, 98 of seed 4
-     - ``djc_cone`` of the mutated cone, every output, under the clear rules
+     - ``djc_cone`` of the mutated cone, every output, under the clear rules,
+       from reset with every unreset register free
+   * - ``cone_xb_enable``
+     - XB pair gate
+     - ``djc_cone`` against the same cone with its pair clocked on every edge,
+       cones 0 and 7, as above
+   * - ``jet_count_enable``
+     - ``JET_COUNT`` gate
+     - ``djc_jet_count`` against the same counter clocked on every edge,
+       ``count`` from reset
    * - ``regs_threshold_gate``
      - 6 of seed 6
      - ``djc_regs``, ``djc_crossing`` and ``djc_region``: every output, and
@@ -1031,8 +1062,15 @@ variance registers (``mean_m3``, ``variance_window_m5``,
 free, which only adds behaviour.
 
 The cone mutants set the accumulator's clock enable to 1. The accumulator
-then adds a zero carry-save pair where it would hold, except in the first
-cycle after power-up, whose sum the first clear discards.
+then adds a zero carry-save pair where it would hold. In the same way, a pair
+clocked on every edge loads zeros in the cycles where the gated pair holds
+the zeros of its last load. Both proofs rest on the compute reset setting
+``xb_hit``: the pair then loads on every edge while ``rst_n`` is low, and the
+first clear, which cannot come during reset, finds no power-up value in it
+(R23 in the design review). With ``xb_hit`` reset to 0,
+``cone_xb_gate_faults`` finds that case against the RTL, and against the
+mutant itself, where only the independent start of the two pairs tells the
+copies apart.
 
 Two more drivers run from ``make proofs``, each with its own notes in its
 folder:

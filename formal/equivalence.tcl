@@ -7,15 +7,22 @@ set parameters {}
 set low {}
 set cuts {}
 set drives {}
+set unreset paired
+set gold_folder rtl
 foreach {option value} [lrange $argv 1 end] {
   switch -- $option {
     -mutate { set target $value }
+    -unreset { set unreset $value }
+    -gold { set gold_folder $value }
     -set { lappend parameters -G $value }
     -low { lappend low $value }
     -cut { lappend cuts $value }
     -drive { lappend drives {*}[split $value =] }
     default { error "unknown option $option" }
   }
+}
+if {$unreset ni {paired free} || $gold_folder ni {rtl gate}} {
+  error "-unreset takes paired or free, -gold takes rtl or gate"
 }
 
 set sources {
@@ -65,7 +72,7 @@ if {$target eq {}} {
   puts "equivalence: mutation of $target\n$change"
 
   # Build the miter of the two copies
-  elaborate gold rtl
+  elaborate gold $gold_folder
   yosys design -stash gold
   elaborate gate gate
   yosys design -stash gate
@@ -81,9 +88,20 @@ if {$target eq {}} {
 }
 
 # Share what the copies have in common and start them from one state
+# With -unreset free, flip-flops that have neither a reset nor an initial
+# value stay apart and start free in each copy, so that a register that
+# keeps its power-up value gives a difference. keep holds them out of
+# opt_merge and is removed again afterwards.
 yosys hierarchy -top $top
+set unreset_flops [list {t:$dff} {t:$dffe} %u a:init {%ci1:+[Q]} %d]
+if {$unreset eq "free"} {
+  yosys setattr -set keep 1 {*}$unreset_flops
+}
 yosys opt_merge -share_all
 yosys opt_clean
+if {$unreset eq "free"} {
+  yosys setattr -unset keep {*}$unreset_flops
+}
 
 # Leave cut nets free, which only adds behaviour
 foreach net $cuts {
@@ -101,6 +119,9 @@ yosys write_json $top.json
 set arguments [list --top $top]
 foreach port $inputs {
   lappend arguments --low $port
+}
+if {$unreset eq "free"} {
+  lappend arguments --free-unreset
 }
 puts [exec python3 pair_state.py $top.json paired.json {*}$arguments]
 

@@ -10,12 +10,14 @@ FLIP_FLOPS = {
     "$aldff", "$aldffe", "$dffsr", "$dffsre", "$anyinit",
 }
 LATCHES = {"$dlatch", "$adlatch", "$dlatchsr"}
+UNRESET = {"$dff", "$dffe"}
 
 parser = argparse.ArgumentParser()
 parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--top", default="miter")
 parser.add_argument("--low", action="append", default=[])
+parser.add_argument("--free-unreset", action="store_true")
 arguments = parser.parse_args()
 
 with open(arguments.source) as stream:
@@ -33,11 +35,15 @@ def fail(message):
 # Flip-flop bits of the gold copy are paired by name with those of the gate
 # copy and assumed equal in the first step, so that both copies start from
 # one arbitrary state. A pair is made only where both flip-flops are of one
-# kind: where the mutant removes a reset, the gate copy's flip-flop starts
-# free, while the gold copy's is held by its reset. Latches are left free,
-# since the clock gates open them on the low clock phase before any edge.
-# Bits that opt_merge has shared need no pair, and inputs named with --low
-# are assumed low in the first step.
+# kind with one reset value: where the mutant removes a reset or changes its
+# value, the gate copy's flip-flop starts free, while the gold copy's is
+# held by its reset. A pair of different reset values would contradict the
+# reset in the first step and prove the miter vacuously. Latches are left
+# free, since the clock gates open them on the low clock phase before any
+# edge. Bits that opt_merge has shared need no pair, and inputs named with
+# --low are assumed low in the first step. With --free-unreset, flip-flops
+# that have neither a reset nor an initial value are left free in both
+# copies.
 
 # Name every bit after the public wires that carry it
 names = {}
@@ -48,16 +54,32 @@ for name, net in netnames.items():
         if isinstance(bit, int):
             names.setdefault(bit, []).append((name, index))
 
-# Collect the state bits and the kind of cell that holds each
+# Find the bits that carry an initial value
+initialized = set()
+for net in netnames.values():
+    if "init" in net["attributes"]:
+        initialized.update(bit for bit in net["bits"] if isinstance(bit, int))
+
+# Collect the state bits, the kind of cell that holds each and its reset value
 state_bits = []
 kind = {}
+reset_value = {}
 for name, cell in cells.items():
     if cell["type"] not in FLIP_FLOPS | LATCHES:
         continue
-    for bit in cell["connections"]["Q"]:
+    for index, bit in enumerate(cell["connections"]["Q"]):
         if isinstance(bit, int):
             state_bits.append(bit)
             kind[bit] = cell["type"]
+            reset_value[bit] = tuple(
+                (parameter, str(cell["parameters"][parameter])[::-1][index])
+                for parameter in ("ARST_VALUE", "SRST_VALUE")
+                if parameter in cell["parameters"]
+            ) + tuple(
+                (port, cell["connections"][port][index])
+                for port in ("AD",)
+                if port in cell["connections"]
+            )
 
 # Pair each gold bit with the state bit of the same name in the gate copy
 state_set = set(state_bits)
@@ -68,6 +90,13 @@ unpaired = []
 left_free = set()
 pairs = set()
 free = 0
+unreset_free = 0
+
+
+def unreset(bit):
+    return kind[bit] in UNRESET and bit not in initialized
+
+
 for bit in state_bits:
     for name, index in names.get(bit, []):
         if not name.startswith("gold."):
@@ -83,6 +112,11 @@ for bit in state_bits:
         covered.update((bit, twin[index]))
         if twin[index] == bit:
             continue
+        if arguments.free_unreset and (unreset(bit) or unreset(twin[index])):
+            if bit not in left_free:
+                unreset_free += 1
+            left_free.add(bit)
+            continue
         if kind[bit] in LATCHES:
             if bit not in left_free:
                 free += 1
@@ -91,6 +125,11 @@ for bit in state_bits:
         if kind[bit] != kind[twin[index]]:
             if bit not in left_free:
                 unpaired.append(f"{name}[{index}] is {kind[bit]}, its twin {kind[twin[index]]}")
+            left_free.add(bit)
+            continue
+        if reset_value[bit] != reset_value[twin[index]]:
+            if bit not in left_free:
+                unpaired.append(f"{name}[{index}] resets to {reset_value[bit]}, its twin to {reset_value[twin[index]]}")
             left_free.add(bit)
             continue
         if (bit, twin[index]) not in pairs:
@@ -155,5 +194,7 @@ with open(arguments.target, "w") as stream:
     json.dump(design, stream)
 
 print(f"pair_state: {len(gold)} flip-flop bits paired, {free} latch bits free, {len(arguments.low)} inputs low at start")
+if arguments.free_unreset:
+    print(f"pair_state: {unreset_free} unreset flip-flop bits free in each copy")
 for label in unpaired:
     print(f"pair_state: left free: {label}")

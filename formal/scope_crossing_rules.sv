@@ -52,6 +52,7 @@ module scope_crossing_rules
       .CHECK (1)
     ) rules (
       .clk      (clk),
+      .rst_n    (rst_n_sync),
       .clear    (cone_clear[cone]),
       .snapshot (cone_snapshot)
     );

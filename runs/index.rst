@@ -503,3 +503,23 @@ reset of the signals that reach the SRAM pins.
      -
      -
      - `Release 1.3: power at the same clock <release-1.3.rst>`_
+   * - f5
+     - 8
+     - make proofs on the gated RTL (54b4b9d), cone miters from free starts under PDR alone: ``cone_acc_enable`` 1,718 s of 1,800, stopped after the cone files
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Proofs of the release 1.3 clock gates <gate-proofs.rst>`_
+   * - f6
+     - 8
+     - make proofs on the gated RTL with the new gate proofs: 13 passed, 1 failed (moment driver, three time-outs as in f4)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Proofs of the release 1.3 clock gates <gate-proofs.rst>`_
