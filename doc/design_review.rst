@@ -5,8 +5,9 @@ Design review
 The plan was reviewed before any design work, against the requirements
 alone, by working concrete cases through it. R1 to R12 come from the first
 review, R13 and R14 from a second review of the plan, R15 to R17 from a
-review of the architecture as built, and R18 to R22 from the review of
-release 1.1's delayed-jet counter, made as an ECO. Each fix is in the
+review of the architecture as built, R18 to R22 from the review of
+release 1.1's delayed-jet counter, made as an ECO, and R23 to R26 from the
+review of release 1.3's power plan. Each fix is in the
 documents "Delayed-jet timing combiner: specification" and "Delayed-jet
 timing combiner: ports and registers", in the form in which it was built.
 
@@ -263,3 +264,42 @@ R22 they are those of run s5, the sign-off of release 1.1's ECO, and the run
      - A write loads any value, so the run presets the counter near
        0xFFFFFFFF and checks the wrap.
      - the ``jet_count`` run and the mutants drawn on the patched RTL
+   * - R23
+     - The XB pair is gated by ``|match | xb_hit`` and reloaded once after
+       the last hit, and neither the pair nor ``xb_hit`` has a reset. A cone
+       whose ``xb_hit`` powers up at 0 with a non-zero pair sees no hit
+       through reset, so the pair is never loaded, and the first phase-0
+       clear puts the power-up value into the accumulator. An RTL run from
+       zeroed registers passes.
+     - high
+     - The compute reset sets ``xb_hit``, so the pair loads zeros on every
+       edge while ``rst_n`` is low.
+     - sign-off's gate-level runs from random starts, held by the fault
+       ``xb_hit_unreset`` (the reset taken away: every run fails from every
+       seed, 13 mismatches in the workload, run g1); the cone proofs from
+       reset in ``make proofs``
+   * - R24
+     - Masking the pair's outputs with ``xb_hit`` instead of gating its
+       clock gives ``xb_hit`` 115 sinks against the fanout limit of 24, and
+       its buffers lengthen the accumulate path.
+     - medium
+     - The pair is gated and reloaded (R23), so ``xb_hit`` drives the gate's
+       enable and the accumulator's, and no mask.
+     - ``scripts/check_fanout.tcl`` (worst register fanout 23)
+   * - R25
+     - A new gate's clock pin leads its registers by its own subtree (about
+       0.7 ns at the slow corner), which ideal clocks at placement do not
+       show.
+     - low
+     - The placement stages give the new gates' clock pins a latency of
+       -0.71 ns and their registers 0. The enables are judged after the tree.
+     - the gating slack after the tree stage (1.8 ns or more on every new
+       enable, run a1) and sign-off's slack check, which times the gating
+       checks
+   * - R26
+     - The plan drops measures worth under 0.3 mW, and the counter's gate is
+       worth at most about 0.2 mW.
+     - low
+     - The counter's gate stays as a stated exception, since it closes an
+       open item of release 1.1 for one gate cell.
+     - the power breakdowns before and after, by instance (runs b1 and a1)

@@ -210,3 +210,118 @@ stated exception.
 The revised measures are, in order of their worth: the tree's buffer list
 (the ``buf_16`` leaves and balancing loads), the XB gates, and the counter's
 gate.
+
+Gating alone (run a1)
+=====================
+
+Run a1 rebuilt the block from the gated RTL with release 1.2's scripts
+except for the gates' lead at placement: the tree was still built from
+``buf_16`` alone. Sign-off's power, slack, clocks and electrical checks ran
+on its final database (``--only``, own output folder).
+
+After the tree stage every new enable has 1.8 ns or more of setup slack at
+the slow corner, and the gates' clock pins arrive 0.9 to 1.0 ns ahead of the
+registers' mean (1.39 to 1.67 ns against 2.43 ns), more than the 0.71 ns
+modelled at placement, because the tree's cells are larger than the plan
+assumed.
+
+The XB flip-flops fell from 4.731 mW to 0.443 mW, and the counter's from
+0.163 mW to 0.002 mW. The leaves and upper levels behind the XB gates now
+switch in 3.6 to 9.3% of cycles, so the clock group fell by 6.74 mW.
+
+.. list-table:: Gating alone (sign-off, typical corner, workload)
+   :header-rows: 1
+
+   * - figure
+     - b1 (release 1.2)
+     - a1
+   * - power
+     - 42.842 mW
+     - 31.702 mW
+   * - clock
+     - 21.969 mW
+     - 15.229 mW
+   * - sequential
+     - 14.087 mW
+     - 9.672 mW
+   * - combinational
+     - 3.967 mW
+     - 3.982 mW
+   * - setup, slow corner
+     - +0.336 ns (c7)
+     - +0.092 ns
+   * - hold, fast corner
+     - +0.048 ns (c7)
+     - +0.021 ns
+
+The setup slack fell because the XB flip-flops now launch from behind their
+gate: the accumulate paths start up to 0.2 ns later. The ECO stage's repair
+aimed at a margin of 0.02 ns and stopped at +0.092 ns.
+
+Tree from a buffer list (run a2)
+================================
+
+The tree stage was judged first on release 1.2's placed database, with the
+tree's cells counted by level and the clock group estimated at the typical
+corner from placement parasitics and the workload's activity. Release 1.2's
+own tree gave 22.08 mW there, within 0.5% of sign-off's 21.97 mW.
+
+- ``buf_4`` leaves under a ``buf_8`` trunk (``-buf_list``, ``-root_buf``,
+  ``-tree_buf``, ``-sink_clustering_buffer``) halved the estimate to 10.67
+  mW, but the spread of ``clk`` at the slow corner rose from 0.458 to 0.700
+  ns. The tree builder's own balancing left the gated branches up to 0.66 ns
+  apart. A list of ``buf_4`` alone did not change that (0.711 ns).
+- Two steps after the tree fixed it. Registers that a trunk net drives
+  directly get a ``buf_4`` leaf of their own (23 nets), and each early branch
+  (a clock gate, or the topmost buffer over registers alone) gets ``buf_4``
+  or delay cells at its root until its mean late arrival reaches the latest
+  branch's. The spread fell to 0.281 ns for an estimate of 11.21 mW.
+- The SRAM clock pins joined the balancing, which keeps them at the
+  registers' mean as in release 1.2 (0.276 ns, 11.25 mW).
+
+The leaf size and spacing follow from the leaf's slew at the slow corner,
+0.035 ns plus 1.46 ns/pF with clock wire at 0.162 fF/um. Held to 0.095 ns, a
+``buf_4`` drives 41 fF, of which 8 clock pins take 22 fF, so a cluster spans
+60 um. At the same slew a ``buf_4`` drives 230 um of trunk, so trunk
+buffers stand 200 um apart.
+
+Run a2 rebuilt from the tree stage with the gated RTL and the tree without
+the SRAM step. Sign-off's checks as in a1:
+
+.. list-table:: Gating and the new tree (sign-off, typical corner, workload)
+   :header-rows: 1
+
+   * - figure
+     - a1
+     - a2
+   * - power
+     - 31.702 mW
+     - 24.573 mW
+   * - clock
+     - 15.229 mW
+     - 8.223 mW
+   * - sequential
+     - 9.672 mW
+     - 9.640 mW
+   * - combinational
+     - 3.982 mW
+     - 3.891 mW
+   * - clock tree cells
+     - 1,821 ``buf_16``, 71 gates, 241 loads
+     - 1,255 ``buf_8``, 358 ``buf_4``, 71 gates, 250 loads
+   * - ``clk`` spread, slow, after the tree / after the ECO
+     - 0.423 / 0.494 ns
+     - 0.269 / 0.348 ns
+   * - setup, slow corner
+     - +0.092 ns
+     - +0.052 ns
+   * - hold, fast corner
+     - +0.021 ns
+     - +0.050 ns
+
+The tree alone is worth 7.0 mW of clock power. The worst setup path before
+the ECO (-0.317 ns) runs from ``crossing.clear_leaf[14]`` to cone 3's
+``acc_moment2``: the launching register sits 0.04 ns after the mean and the
+capturing branch 0.19 ns before it once the tree is routed, against a
+balance made on placement parasitics. The ECO's sizing stopped at +0.052 ns,
+below the goal of +0.10 ns.
