@@ -16,7 +16,8 @@ of them passes on the current RTL at 8 cones. The project's scripts pass on
 the placed and the final databases. The sign-off checks named below are
 those of the full sign-off run s3 on the final layout at 8 cones. For R18 to
 R22 they are those of run s5, the sign-off of release 1.1's ECO, and the run
-``jet_count`` is the one that release 1.1's patch adds to the bench.
+``jet_count`` is the one that release 1.1's patch adds to the bench. For R23 to R26 they are
+those of run c8, the release run of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +286,7 @@ R22 they are those of run s5, the sign-off of release 1.1's ECO, and the run
      - medium
      - The pair is gated and reloaded (R23), so ``xb_hit`` drives the gate's
        enable and the accumulator's, and no mask.
-     - ``scripts/check_fanout.tcl`` (worst register fanout 23)
+     - ``scripts/check_fanout.tcl`` (worst register fanout 23, run c8)
    * - R25
      - A new gate's clock pin leads its registers by its own subtree (about
        0.7 ns at the slow corner), which ideal clocks at placement do not

@@ -333,7 +333,7 @@ Clock gating
 ============
 
 Every gate is a ``djc_clock_gate`` (``sg13g2_slgcp_1``), whose test enable is
-``scan_en``, so it passes the clock in scan shift. The netlist holds 62 of
+``scan_en``, so it passes the clock in scan shift. The netlist holds 71 of
 them at 8 cones.
 
 .. list-table::
@@ -346,6 +346,10 @@ them at 8 cones.
      - the valid flag entering the stage (at RD, a table read)
    * - weighting payload at W1 and W2, each lane
      - the accept flag entering the stage
+   * - cone XB carry-save pair, each cone
+     - a hit for that cone (``|match``), or ``xb_hit``, so the pair loads
+       once more after the last hit and holds zeros. The compute reset sets
+       ``xb_hit``, because the pair has no reset.
    * - cone accumulator, each cone
      - phase 0 (the cone's last clear leaf), or a hit for that cone
    * - cone snapshot bank, each cone
@@ -358,6 +362,8 @@ them at 8 cones.
      - the start of an access, a lane-table access, the end of an access
    * - threshold table, each row
      - a write to the row
+   * - ``JET_COUNT``
+     - a counted word (the event register) or a write
 
 The lane valid and accept flags are never gated, so they clear in idle
 cycles. The SRAM read enable comes from the ungated valid. The moment unit's
@@ -874,14 +880,14 @@ fanout, floorplan, pin order, abstract and view checks to fail on them.
      - sinks of every register output through buffers, inverters and delay
        cells, against the limit of 24, with the reset synchronizers listed
        apart
-     - pass on release 1.2's final layout (run c6), worst 23 sinks
+     - pass on release 1.3's final layout (run c8), worst 23 sinks
    * - ``scripts/check_floorplan.tcl``
      - utilization setting and value at the floorplan, 2:1 outline, macro
        orientation, corners and order, keep-outs and cells inside them,
        north-edge pin order and positions, pin sides, top routing layer,
        every flip-flop a scan flip-flop, eight chains of one domain each,
        chain ends, flip-flops off the chains
-     - pass on run c6, 53.4% at the floorplan (release 1.0: 53.1%)
+     - pass on run c8, 53.4% at the floorplan (release 1.0: 53.1%)
    * - ``scripts/fourstate.sh``
      - an Icarus simulation of the RTL with the kit's SRAM and clock gate
        models from an all-unknown start, with table loading, traffic, a
@@ -893,42 +899,42 @@ fanout, floorplan, pin order, abstract and view checks to fail on them.
      - the placed netlist simulated in Verilator, a pattern shifted through
        all eight chains at 20 MHz, each chain's measured length compared
        with the database, no inversion and one clock per chain
-     - pass on run c6's final layout, 8 chains, 5,247 flip-flops
+     - pass on run c8's final layout, 8 chains, 5,247 flip-flops
    * - ``scripts/check_em.tcl``
      - every grid segment current of sign-off's IR-drop analysis against
        the technology LEF's ``DCCURRENTDENSITY``, each wire taken at the
        narrowest width of its rail on that layer and each via at the fewest
        cuts of its rail on that cut layer, so no limit is larger than the
        real one
-     - pass on run c6, worst segment at 15.8% of its limit
+     - pass on run c8, worst segment at 9.9% of its limit
    * - ``scripts/pin_order_file.tcl``
      - the north-edge pin order file of the hand-off, read from the final
        layout, with every pin checked against the order, the 4.0 um pitch,
        the north edge and Metal4
-     - pass on the final layout of run c6, 183 pins
+     - pass on the final layout of run c8, 183 pins
    * - ``scripts/power_sources.tcl``
      - the IR-drop feed points, generated from the floorplan where the
        chip's TopMetal2 straps (every 50 um, alternating ``VSS`` and
        ``VDD``, so 100 um for each rail) cross the block's TopMetal1 straps
        of the same net, written to ``signoff/djc_top.power.toml``
      - generated from the 8-cone floorplan; 216 points on ``VSS`` and 207
-       on ``VDD``. Release 1.2's static drop is 0.084% (1.01 mV) at worst
-       (run c7).
+       on ``VDD``. Release 1.3's static drop is 0.071% (0.85 mV) at worst
+       (run c9).
    * - ``scripts/check_views.tcl``
      - the hand-off abstract's pins, sides, layers, order and obstructions
        against the final layout, and the slow and fast timing models, each
        in a chip-level context with the specified port budgets, against the
        block's flat timing at that corner, per port group, within 20 ps
-     - pass on the final layout of run c6, every group within 15.4 ps
+     - pass on the final layout of run c8, every group within 12.8 ps
    * - ``flow/abstract.tcl``
      - every obstruction of the written abstract against the area that
        release 1.0's abstract reserves (x from 20.16 to 1778.065 um, the
        full height, on every layer), then that area in its place
-     - pass on run c6, 6 obstructions held
+     - pass on run c8, 6 obstructions held
    * - ``scripts/clock_figures.tcl``
      - insertion delay and skew of the ``clk`` and ``cfg_clk`` trees at the
        slow and fast corners, registers and SRAM clock pins apart
-     - on run c6, ``clk`` registers 2.216 ns mean and 0.463 ns skew at the
+     - on run c8, ``clk`` registers 2.228 ns mean and 0.296 ns skew at the
        slow corner
 
 The design is one flat level, so no flat timing script across a hierarchy is
@@ -1154,8 +1160,9 @@ The counter is a module of its own, ``djc_jet_count``, under ``djc_regs``.
 An event register takes ``frame_valid`` and ``frame_data[39]`` from the frame
 output registers, so the counter counts exactly the words sent, and the
 32-bit counter adds the event one edge later. A write loads the written
-value and the event of the same edge is added to it, so the counter needs no
-enable and no clock gate: with no event it adds zero. The counter's read
+value and the event of the same edge is added to it. The counter is clocked
+through a gate that opens only on an event or a write, since with neither it
+would add zero. The counter's read
 data is ORed after the read mux of the other registers, ahead of the
 ``done_rdata`` registers, and that mux gives 0 for this address. Its 33
 flip-flops are scan flip-flops on the compute chains.

@@ -10,7 +10,7 @@ from placement. Area is the standard-cell area without the four SRAMs (181,237
 um2). An empty cell means the figure was not taken in that run. Rows p, r and
 x give the flow's own timing, and rows s and c sign-off's. Rows e are the ECO
 runs of release 1.1, with the flow's own timing. Rows m are mutant draws
-and rows f runs of ``make proofs``. Row b is a power breakdown. From run p7 on the flow extracts and
+and rows f runs of ``make proofs``. Row b is a power breakdown, and rows a the runs of release 1.3's power measures, each judged by sign-off's power and timing checks alone. Row g is a fault run. From run p7 on the flow extracts and
 times its corners as sign-off does. Release 1.2 changed the RTL once more,
 to release 1.1's function, which the lock holds.
 
@@ -523,3 +523,83 @@ reset of the signals that reach the SRAM pins.
      -
      -
      - `Proofs of the release 1.3 clock gates <gate-proofs.rst>`_
+   * - a1
+     - 8
+     - gated RTL, release 1.2's tree, to GDS; power 31.702 mW, clock 15.229 (sign-off --only)
+     - +0.092
+     - 0
+     - +0.021
+     - 0
+     -
+     -
+     - `Release 1.3: power at the same clock <release-1.3.rst>`_
+   * - a2
+     - 8
+     - gated RTL, buf_4 tree, to GDS; power 24.573 mW, clock 8.223
+     - +0.052
+     - 0
+     - +0.050
+     - 0
+     -
+     -
+     - `Release 1.3: power at the same clock <release-1.3.rst>`_
+   * - a3
+     - 8
+     - gated RTL, buf_4 tree with SRAM balancing, downsizing ECO; power 24.371 mW, clock 8.224
+     - +0.291
+     - 0
+     - +0.045
+     - 0
+     -
+     - 738,049
+     - `Release 1.3: power at the same clock <release-1.3.rst>`_
+   * - g1
+     - 8
+     - sign-off's bench and gate-level runs on the RTL without xb_hit's reset: gate-level runs fail from every seed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.3: power at the same clock <release-1.3.rst>`_
+   * - m5
+     - 8
+     - sign-off's coverage and mutants on the gated RTL: 100% lines and branches, 30 of 30, 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.3: power at the same clock <release-1.3.rst>`_
+   * - s8
+     - 8
+     - sign-off of ce8f02c with --record: SIGNOFF PASS, 31 checks, three goals met
+     - +0.291
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 738,049
+     - `Release 1.3: power at the same clock <release-1.3.rst>`_
+   * - c8
+     - 8
+     - make signoff in a fresh clone of ce8f02c: SIGNOFF PASS, 32 checks, final checks 7 of 7
+     - +0.291
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 738,049
+     - `Release 1.3: power at the same clock <release-1.3.rst>`_
+   * - c9
+     - 8
+     - signoff --release on c8's build: SIGNOFF PASS, 32 checks
+     - +0.291
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 738,049
+     - `Release 1.3: power at the same clock <release-1.3.rst>`_

@@ -188,6 +188,9 @@ after it is the event's duty plus its falling edges per cycle.
 Against the plan's estimates
 ----------------------------
 
+The estimates are those of "Delayed-jet timing combiner: architecture plan",
+section "Release 1.3: power recovery at the same clock, outline and pins".
+
 The clock tree (estimate about 12 mW in leaf internal power and 8 mW in
 clock nets) measures 21.97 mW, the counter's flip-flops 0.163 mW against
 0.17, and the SRAMs 2.82 mW against 2.8. These agree.
@@ -325,3 +328,168 @@ the ECO (-0.317 ns) runs from ``crossing.clear_leaf[14]`` to cone 3's
 capturing branch 0.19 ns before it once the tree is routed, against a
 balance made on placement parasitics. The ECO's sizing stopped at +0.052 ns,
 below the goal of +0.10 ns.
+
+Downsizing in the ECO stage (run a3)
+====================================
+
+The ECO stage now recovers power after its timing repair. It downsizes each
+cell to the smallest size of its function that keeps the worst path through
+it 0.4 ns plus 3 ps for each fF of load above the setup floor of +0.10 ns,
+with every pin of its output net under 0.4 ns of slew, and checks every kept
+size again once the delays are updated. Flip-flops, clock gates, tie cells,
+antenna diodes, delay cells, fill, the SRAMs and every cell on a clock net
+keep their size. Hold repair then runs with the floor as its setup margin.
+Setup repair before it aims at 0.3 ns, so that the rerouted nets leave the
+floor standing.
+
+The step was first tried on release 1.2's routed database: 1,783 cells
+downsized for 0.243 mW (42.842 to 42.599 mW, combinational 3.967 to 3.733
+mW), with setup at +0.166 ns. On the gated design two runs failed and showed
+why:
+
+- With a guard of 50 ps the stage downsized the two buffers that it had just
+  inserted itself on the worst path (``eco_buffer_*``), whose nets had no
+  wire yet, and setup after routing was -0.101 ns against +0.159 ns
+  predicted.
+- With a guard of 0.4 ns the same happened to a buffer driving 104 fF
+  (-0.364 ns against +0.334 ns predicted).
+
+Cells added in the stage, and cells on a net that the stage changed, are now
+left alone. Run a3 then downsized 1,437 cells (736 ``buf_4`` to ``buf_1``,
+204 ``buf_4`` to ``buf_2``, 263 ``buf_2`` to ``buf_1``, 197 ``buf_8`` to
+``buf_1`` or ``buf_2``, 37 logic gates) and rerouted 2,598 nets with no
+marker. The stage took 9 minutes::
+
+    eco: 1437 cells downsized, functional setup 0.334 ns at the slow corner
+    eco: 0 routing markers, 0 antenna violations
+    eco: setup 0.291 ns, hold 0.045 ns after the repair
+
+.. list-table:: Each measure (sign-off, typical corner, workload)
+   :header-rows: 1
+
+   * - figure
+     - b1 (release 1.2)
+     - a1 (gates)
+     - a2 (and tree)
+     - a3 (and downsizing)
+   * - power
+     - 42.842 mW
+     - 31.702 mW
+     - 24.573 mW
+     - 24.371 mW
+   * - clock
+     - 21.969
+     - 15.229
+     - 8.223
+     - 8.224
+   * - sequential
+     - 14.087
+     - 9.672
+     - 9.640
+     - 9.635
+   * - combinational
+     - 3.967
+     - 3.982
+     - 3.891
+     - 3.693
+   * - SRAM macros
+     - 2.819
+     - 2.818
+     - 2.819
+     - 2.819
+   * - setup, slow corner
+     - +0.336 ns
+     - +0.092 ns
+     - +0.052 ns
+     - +0.291 ns
+   * - hold, fast corner
+     - +0.048 ns
+     - +0.021 ns
+     - +0.050 ns
+     - +0.045 ns
+
+The gates alone save 11.14 mW (the XB flip-flops 4.29 mW, the counter's
+0.161 mW, the rest in the gated leaves), the tree 7.13 mW and the downsizing
+0.20 mW. a2 and a3 share the tree stage, so the last column's change is the
+ECO stage's alone.
+
+Bench, mutants and proofs
+=========================
+
+The locked bench passes on the gated RTL (16 of 16 runs). Run m5, sign-off's
+coverage and mutants alone on the gated RTL, gave 100% of lines and branches
+and 30 of 30 and 20 of 20 mutants caught. One mutant of the draw hit the new
+enable (``g_cone[2].accumulator.xb_enable`` stuck at 0) and was caught. No
+new survivor was left.
+
+The proofs of the gates are recorded in `Proofs of the release 1.3 clock
+gates <gate-proofs.rst>`_ (runs f5 and f6).
+
+Sign-off of the rebuilt block (run s8)
+======================================
+
+The commit ce8f02c was built from RTL to GDS at 8 threads in the main build
+folder and judged by ``signoff run signoff/djc_top.toml -j 8 --record``::
+
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 321 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS djc_top: 31 passed; not applicable: frozen, levels, record
+
+The worst setup path at the slow corner (+0.291 ns) runs inside the moment
+unit, from ``moment.mean_sum_m2[0]`` to ``moment.mean_m3[7]``, both behind
+``pipeline_gate``. The worst hold path (+0.045 ns at the fast corner, in
+every mode) runs from ``moment.variance_limit_m1[6]`` to
+``regs.threshold_entry[12].row[14]``, as in release 1.2. The view check
+holds the Liberty models within 12.8 ps of the flat timing, and the clock
+figures give ``clk`` registers a mean of 2.228 ns and a skew of 0.296 ns at
+the slow corner.
+
+The fault ``xb_hit_unreset`` takes the reset of ``xb_hit`` away. Run g1
+showed it on its own: sign-off's gate-level runs of the synthesized netlist
+failed in every run from every random start, 13 mismatches in the workload,
+while the RTL bench passed. In s8 it is one of the 8 faults caught.
+
+While s8 ran, a make target called with ``THREADS=4`` rebuilt the main
+build's stages up to the tree by mistake, and was stopped in routing. The
+final database, GDS and views that s8 judges were not touched, and its
+faults check used the rebuilt placement only as input to the damaged
+copies. Run c8 below repeats the whole build in a fresh clone.
+
+Release runs (c8 and c9)
+========================
+
+Run c8 was ``make signoff`` in a fresh clone of ce8f02c beside the locked
+files, on 8 threads, with an empty build folder. While it built, s8 wrote
+the sign-off figures, and the clone took that records-only commit (1724d36,
+``runs/signoff.csv`` and the layout picture) by fast-forward before its
+sign-off step, so that the record check compares against them. No build
+input changed. The flow repeated a3 exactly (the ECO stage again downsized
+1,437 cells and ended at +0.291 ns)::
+
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 257 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS djc_top: 32 passed; not applicable: frozen, levels
+    final checks: 7 passed, 0 failed
+
+The seven final checks: floorplan and scan rules (53.38% at the floorplan),
+register fanout 23 of 24, scan shift through all 8 chains, the four-state
+run, grid currents (worst segment at 9.9% of its limit, on ``VDD`` Metal1),
+the view check (LEF and pins equal, models within 12.8 ps) and the clock
+figures (``clk`` registers 2.228 ns mean, 0.296 ns skew at the slow
+corner). The built Liberty equals the committed one.
+
+Run c9 was ``signoff run signoff/djc_top.toml --release -j 8`` on c8's
+build, in 15 minutes. It ran the kit's DRC deck without its extra rules, as
+sign-off does for a release of over 10,000 cells; c8 ran them and they
+passed. Density was not checked::
+
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 319 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS djc_top: 32 passed; not applicable: frozen, levels
+
+Not run for this release: ``make proofs`` on the final commit (run f6 ran it
+on the gated RTL, which is unchanged since), scan test patterns, and a
+density check.

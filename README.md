@@ -17,7 +17,7 @@ The SRAM pairs sit at the north corners with their pins facing south, the hit
 and frame pins fill the north edge between them, and the register port, clocks
 and scan pins are on the south edge. The vertical lines are the TopMetal1
 supply straps. The picture is `doc/layout.png`, written by `make
-layout-picture` from release 1.2's final layout.
+layout-picture` from release 1.3's final layout.
 
 ## Releases
 
@@ -26,47 +26,119 @@ layout-picture` from release 1.2's final layout.
 | 1.0 | 751b7dc | the block at eight cones, from RTL to GDS | `make signoff` in a clean clone of 751b7dc ([runs/release.rst](runs/release.rst)) |
 | 1.1 | 8fe687e | `JET_COUNT` added as a functional ECO on release 1.0's routed database | `make signoff` in a clean clone of 8fe687e, which rebuilds release 1.0 and then makes the ECO ([runs/jet-count-eco.rst](runs/jet-count-eco.rst)) |
 | 1.2 | 1474658 | release 1.1's function in the RTL, rebuilt from RTL to GDS with release 1.0's floorplan, pin order, grid, clock plan and scripts, and a stronger bench | `make signoff` in a clean clone of 1474658 ([runs/release-1.2.rst](runs/release-1.2.rst)); its records, the moment-unit proofs and the documents followed in later commits |
+| 1.3 | ce8f02c | release 1.2's function at 57% of its power: clock gates on each cone's XB pair and on `JET_COUNT`, a clock tree of `buf_4` leaves under a `buf_8` trunk, and downsizing in the ECO stage, with release 1.0's floorplan, pin order, grid and abstract | `make signoff` in a clean clone of ce8f02c ([runs/release-1.3.rst](runs/release-1.3.rst)); its sign-off figures, records and documents followed in later commits |
 
 Each clone must sit beside the locked files of its own time: the lock check
 of release 1.0 or 1.1 fails against release 1.2's locked RTL, which holds the
-counter. The abstract `views/djc_top.lef` is the same file in all three
+counter. The abstract `views/djc_top.lef` is the same file in all four
 releases, so the chip's floorplan takes any of them unchanged.
 
-## Targets and results, release 1.2
+## Targets and results, release 1.3
 
-Figures are from run c7, `signoff run signoff/djc_top.toml --release` on the
-build of run c6, unless another run is named. Run c6 was `make signoff` in a
-fresh clone of commit 1474658 beside the locked files, on 8 threads, with an
+Figures are from run c9, `signoff run signoff/djc_top.toml --release` on the
+build of run c8, unless another run is named. Run c8 was `make signoff` in a
+fresh clone of commit ce8f02c beside the locked files, on 8 threads, with an
 empty build folder: it built every stage to GDS and the views, gave SIGNOFF
-PASS (32 checks, lock and record included) and passed the seven final
-checks, in 60 minutes. Run s7, the first sign-off of the same layout, gave
-the same figures. Runs are listed in [runs/index.rst](runs/index.rst).
+PASS (lock and record included) and passed the seven final checks. Run s8,
+the first sign-off of the same layout, wrote `runs/signoff.csv` with the same
+figures. Runs are listed in [runs/index.rst](runs/index.rst).
 
-| target (requirements) | limit | measured | run |
+| target (requirements, release plan) | limit | measured | run |
 |---|---|---|---|
-| compute clock at the slow corner, 5% OCV | 120.24 MHz (8.316 ns) | setup slack +0.336 ns, func and load | c7 |
-| hold at the slow and fast corners | no negative slack | +0.220 ns slow, +0.048 ns fast, in every mode | c7 |
-| hit input delay | 3.3 ns | met in func and load | c7 |
-| frame output delay | 3.7 ns | met in func and load | c7 |
-| register port input and output delay | 12.5 ns on the 40 MHz clock | met in func and load | c7 |
-| outline | die area at most 1,650,000 um2 | 1797.60 x 898.80 um, 1,615,683 um2, release 1.0's | c7 |
-| starting utilization | 53% | 53.4% at the floorplan, 65.5% final | c6 (floorplan), c7 |
-| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | signal wire on Metal2 to Metal5 only; no wire on TopMetal2 | c7 |
-| static IR drop | at most 1.5% per rail inside the block | 0.084% (1.01 mV), fed at the chip's TopMetal2 crossings | c7 |
-| grid currents | DC limits of the technology LEF | worst segment at 15.8% of its limit | `scripts/check_em.tcl`, c6 |
-| latency | at most 18 cycles, constant | 16 cycles, spread 0 | c7 (bench) |
-| throughput | 4 hits per cycle, 1 frame per crossing | 4.0 and 1.0 | c7 (bench) |
-| register fanout | at most 24 sinks | 23 | `scripts/check_fanout.tcl`, c6 |
-| size | about 33,000 cells | 33,360 logic cells; 46,310 cells placed | c7 |
-| scan | full scan, chains balanced | 5,247 flip-flops on 8 chains; compute chains 736 (six) and 737 (one), the counter's 33 flip-flops among them | `scripts/scan_shift/run.sh` and the floorplan check, c6 |
-| DRC and LVS | no marker, no waiver | 0 markers; LVS clean | c7 |
-| bench, coverage and mutants | every run; 90%; 26 of 30 and 14 of 20 | 12 entries (14 runs) pass on RTL and netlists; 100% of lines and branches; 30 of 30, 20 of 20 | c7 |
-| hand-off views | the abstract equal to release 1.0's; models within 20 ps of the flat timing | LEF equal byte for byte (rebuilt check); models within 15.4 ps | c7, `scripts/check_views.tcl` in c6 |
-| power on the workload | (no target) | 42.84 mW | c7 |
-| clock insertion and skew, for the chip | (no target) | `clk` registers 2.216 ns mean, 0.463 ns skew; `cfg_clk` 2.180 ns, 0.014 ns (slow corner) | `scripts/clock_figures.tcl`, c6 |
+| compute clock at the slow corner, 5% OCV | 120.24 MHz (8.316 ns) | setup slack +0.291 ns, func and load | c9 |
+| setup floor of release 1.3 (goal `setup_slack_ns`) | at least +0.10 ns | +0.291 ns | c9 |
+| hold at the slow and fast corners | no negative slack | +0.182 ns slow, +0.045 ns fast, in every mode | c9 |
+| power on the workload (goal `power_mw`) | at most 35.0 mW | 24.37 mW | c9 |
+| clock network power (goal `clock_power_mw`) | at most 13.0 mW | 8.22 mW | c9 |
+| `clk` skew at the slow corner | at most 0.463 ns (release 1.2's) | 0.296 ns | `scripts/clock_figures.tcl`, c8 |
+| hit input delay | 3.3 ns | met in func and load | c9 |
+| frame output delay | 3.7 ns | met in func and load | c9 |
+| register port input and output delay | 12.5 ns on the 40 MHz clock | met in func and load | c9 |
+| outline | die area at most 1,650,000 um2 | 1797.60 x 898.80 um, 1,615,683 um2, release 1.0's | c9 |
+| starting utilization | 53% | 53.4% at the floorplan, 61.2% final | c8 (floorplan), c9 |
+| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | signal wire on Metal2 to Metal5 only; no wire on TopMetal2 | c9 |
+| static IR drop | at most 1.5% per rail inside the block | 0.071% (0.85 mV), fed at the chip's TopMetal2 crossings | c9 |
+| grid currents | DC limits of the technology LEF | worst segment at 9.9% of its limit | `scripts/check_em.tcl`, c8 |
+| latency | at most 18 cycles, constant | 16 cycles, spread 0 | c9 (bench) |
+| throughput | 4 hits per cycle, 1 frame per crossing | 4.0 and 1.0 | c9 (bench) |
+| register fanout | at most 24 sinks | 23 | `scripts/check_fanout.tcl`, c8 |
+| size | about 33,000 cells | 33,303 logic cells; 45,500 cells placed | c9 |
+| scan | full scan, chains balanced | 5,247 flip-flops on 8 chains; compute chains 736 (six) and 737 (one) | `scripts/scan_shift/run.sh` and the floorplan check, c8 |
+| DRC and LVS | no marker, no waiver | 0 markers; LVS clean | c9 |
+| bench, coverage and mutants | every run; 90%; 26 of 30 and 14 of 20 | 12 entries (14 runs) pass on RTL and netlists; 100% of lines and branches; 30 of 30, 20 of 20 | c9 |
+| hand-off views | the abstract equal to release 1.0's; models within 20 ps of the flat timing | LEF and pin file unchanged (rebuilt check); models within 12.8 ps | c9, `scripts/check_views.tcl` in c8 |
+| clock insertion, for the chip | (no target) | `clk` registers 2.228 ns mean; `cfg_clk` 2.265 ns, 0.011 ns skew (slow corner) | `scripts/clock_figures.tcl`, c8 |
 
 The table of figures that the record check holds later runs to is
-[runs/signoff.csv](runs/signoff.csv), written by run s7 on the same layout.
+[runs/signoff.csv](runs/signoff.csv), written by run s8 on the same layout.
+
+## Release 1.3
+
+Release 1.3 has release 1.2's function, clock, latency, ports, pin order,
+outline, floorplan, grid and abstract, and draws 24.37 mW on the workload
+instead of 42.84 mW. A breakdown of release 1.2's power (run b1) showed 21.97
+mW in a clock tree built from `sg13g2_buf_16` alone and 4.73 mW in the
+cones' XB flip-flops, which were clocked on every edge but load a hit in
+only 1.7 to 4.9% of cycles. What changed:
+
+- Each cone's XB carry-save pair is clocked through a gate of its own, on a
+  hit and once after the last one, so an idle pair holds zeros. The compute
+  reset sets `xb_hit`, so the pair, which has no reset, loads zeros on every
+  edge while `rst_n` is low (R23 in the design review).
+- `JET_COUNT` is clocked only on a counted word or a write.
+- The clock tree takes `buf_4` leaves under a `buf_8` trunk, and delay cells
+  at the root of each early branch balance the gated branches and the SRAM
+  clock pins to one mean arrival.
+- The ECO stage downsizes cells with slack after its timing repair, and
+  stops at 0.4 ns over the setup floor of +0.10 ns.
+- While clocks are ideal, the new gates' clock pins carry their lead over
+  their registers (0.71 ns) as a latency.
+- `make proofs` starts the cone miters from reset with every register that
+  has no reset free in each copy, and proves each new gate against the
+  register clocked on every edge.
+
+| figure | release 1.2 (c7, c6) | release 1.3 (c9, c8) |
+|---|---|---|
+| power on the workload | 42.84 mW | 24.37 mW |
+| clock / sequential / combinational / SRAM | 21.97 / 14.09 / 3.97 / 2.82 mW | 8.22 / 9.63 / 3.69 / 2.82 mW |
+| setup, slow corner | +0.336 ns | +0.291 ns |
+| hold, fast corner | +0.048 ns | +0.045 ns |
+| `clk` mean / skew, slow | 2.216 / 0.463 ns | 2.228 / 0.296 ns |
+| clock tree cells | 1,807 `buf_16`, 62 gates | 1,255 `buf_8`, 361 `buf_4`, 71 gates |
+| logic / placed cells | 33,360 / 46,310 | 33,303 / 45,500 |
+| cell area, utilization | 802,525 um2, 65.5% | 738,049 um2, 61.2% |
+| wire length | 2.206 m | 2.209 m |
+| IR drop | 0.084% | 0.071% |
+| view check | within 15.4 ps | within 12.8 ps |
+
+Of the 18.47 mW saved, the gates give 11.14 mW, the tree 7.13 mW and the
+downsizing 0.20 mW, each measured alone by sign-off's power check in runs
+a1 to a3 ([runs/release-1.3.rst](runs/release-1.3.rst)).
+
+Open, none of which misses a target:
+
+- The proofs hold `scan_en` at 0, so the pair's reload after a scan shift
+  rests on the scan shift simulation and the gate-level runs.
+- `make proofs` fails on `formal/moment/run.sh` as in release 1.2: three
+  register steps of the bound S1 <= 255 E time out at 600 s (run f6: 13
+  passed, 1 failed). Of these, `upstream_crossbar` now also carries the
+  invariant that an idle XB pair holds zeros.
+- `regs_threshold_gate` took 1,365 s of its 1,800 s limit in f6 on a loaded
+  machine.
+- Four survivors of release 1.2's review draws stay neither caught nor
+  proved, and seeds 8 to 10 leave nine survivors (below, under release 1.2).
+  Sign-off's own draw catches 30 of 30 and 20 of 20.
+- With `scan_en` free, the flow's own setup on the scan enable to the clock
+  gates' `SCE` pins is thin. Sign-off holds `scan_en` constant in every
+  mode, so the shift-entry timing of that net is not judged.
+- The plan modelled the gates' lead at 0.71 ns. After the tree the new
+  gates' clock pins lead their registers by 0.9 to 1.0 ns, and every new
+  enable still has 1.8 ns or more of slack (run a1).
+- Hold has 0.045 ns to spare at the fast corner.
+- There is no scan test-pattern set, the bench's SRAM model checks pin order
+  at zero delay only, and density was not checked.
+
+Nothing stands in `signoff/pending` or `tb/pending`.
 
 ## Release 1.2
 
@@ -118,8 +190,6 @@ Open, none of which misses a target:
 - The bench's SRAM model checks the order of pin changes at zero delay
   only; setup and hold at the macro pins rest on sign-off's timing.
 
-Nothing stands in `signoff/pending` or `tb/pending`.
-
 ## Building and testing
 
 The project needs these tools, all installed on the build machine: the
@@ -145,7 +215,7 @@ simulation).
 | `make views pin-order` | LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC, north-edge pin file |
 | `make views-commit` | copies the LEF, the slow and fast Liberty and the pin file into `views/` |
 | `make check-views clock-figures` | the view check and the clock insertion and skew figures |
-| `make proofs` | the equivalence proofs of mutants that no port can see (not in CI; about 45 minutes) |
+| `make proofs` | the equivalence proofs of mutants that no port can see, and of the clock gates (not in CI; about 50 minutes) |
 | `make signoff` | everything above but the proofs, from a clean checkout: the build, `signoff run signoff/djc_top.toml` and the seven final checks |
 
 Each stage writes its database under `build/djc_top/` and reruns only when
