@@ -425,6 +425,37 @@ new survivor was left.
 The proofs of the gates are recorded in `Proofs of the release 1.3 clock
 gates <gate-proofs.rst>`_ (runs f5 and f6).
 
+.. list-table:: Largest units before and after (b1 and a3, instances.tsv)
+   :header-rows: 1
+
+   * - unit
+     - b1 (mW)
+     - a3 (mW)
+   * - clock tree buffers
+     - 20.816
+     - 7.829
+   * - logic and repair buffers
+     - 3.967
+     - 3.693
+   * - SRAM macros
+     - 2.819
+     - 2.819
+   * - moment unit registers
+     - 2.189
+     - 2.178
+   * - crossing registers
+     - 0.960
+     - 0.949
+   * - the 8 cones' registers
+     - 7.274
+     - 2.994
+   * - ranking registers
+     - 0.720
+     - 0.723
+
+The layout of the release is ``doc/layout.png``, taken from run a3's final
+database, which c8 rebuilt exactly.
+
 Sign-off of the rebuilt block (run s8)
 ======================================
 
