@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAMP := tclsh flow/stamp.tcl
 SETUP := flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn place repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources pin-order signoff final-checks scan-shift-final check-em proofs clean FORCE
+.PHONY: all synth floorplan scan pdn place spares repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources pin-order signoff final-checks scan-shift-final check-em proofs clean FORCE
 
 all: report
 
@@ -27,6 +27,7 @@ floorplan: $(BUILD_DIR)/2_1_floorplan.odb
 scan: $(BUILD_DIR)/2_2_scan.odb
 pdn: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_1_place_gp.odb
+spares: $(BUILD_DIR)/3_2_spares.odb
 repair: $(BUILD_DIR)/3_place.odb
 report: $(BUILD_DIR)/reports/3_place_timing.txt
 
@@ -63,24 +64,31 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
 
 # Global placement and scan stitching
 $(BUILD_DIR)/3_1_place_gp.stamp: $(BUILD_DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< $(SETUP) flow/place.tcl flow/stitch.tcl -- THREADS=$(THREADS)
+	@$(STAMP) $@ $< $(SETUP) flow/place.tcl -- THREADS=$(THREADS)
 
 $(BUILD_DIR)/3_1_place_gp.odb: $(BUILD_DIR)/3_1_place_gp.stamp
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_1_place_gp.log
 
+# Spare groups, legalization and scan stitching
+$(BUILD_DIR)/3_2_spares.stamp: $(BUILD_DIR)/3_1_place_gp.odb FORCE
+	@$(STAMP) $@ $< $(SETUP) flow/spares.tcl flow/stitch.tcl -- THREADS=$(THREADS)
+
+$(BUILD_DIR)/3_2_spares.odb: $(BUILD_DIR)/3_2_spares.stamp
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(LOG_DIR)/3_2_spares.log
+
 # Repair and detailed placement
-$(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/3_1_place_gp.odb FORCE
+$(BUILD_DIR)/3_place.stamp: $(BUILD_DIR)/3_2_spares.odb FORCE
 	@$(STAMP) $@ $< $(SETUP) flow/repair.tcl -- THREADS=$(THREADS)
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
-	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOG_DIR)/3_2_repair.log
+	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOG_DIR)/3_3_repair.log
 
 # Placement reports
 $(BUILD_DIR)/3_report.stamp: $(BUILD_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ $< $(SETUP) flow/report.tcl -- THREADS=$(THREADS)
 
 $(BUILD_DIR)/reports/3_place_timing.txt: $(BUILD_DIR)/3_report.stamp
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOG_DIR)/3_3_report.log
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/report.tcl 2>&1 | tee $(LOG_DIR)/3_4_report.log
 
 # Supply feed points for the IR-drop analysis
 # signoff/djc_top.power.toml is generated from the floorplan by this rule and

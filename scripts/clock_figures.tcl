@@ -99,6 +99,9 @@ foreach clock {clk cfg_clk} {
       lappend reached $name
     } elseif {[string match sg13g2_*lgcp* $master]} {
       continue
+    } elseif {[string match spare_* $name]} {
+      # Spare flip-flops stand still in functional use
+      continue
     } elseif {[string match sg13g2_* $master]} {
       set group registers
     } else {
@@ -129,6 +132,9 @@ foreach clock {clk cfg_clk} {
     lappend rows [format "%-8s %-11s %5d %5d %7.3f %7.3f %7.3f %7.3f" $clock $label [llength $times] $gated \
       $first $mean $last [expr {$last - $first}]]
     puts "clock figures $corner: [lindex $rows end]"
+    if {$group eq "registers"} {
+      set register_skew($clock) [expr {$last - $first}]
+    }
   }
 }
 
@@ -152,3 +158,13 @@ puts $file [join $rows "\n"]
 puts $file ""
 close $file
 puts "clock figures $corner: wrote $output"
+
+# Hold the register skew of clk to its limit
+set skew_limit [dict create slow 0.35]
+if {[dict exists $skew_limit $corner]} {
+  set limit [dict get $skew_limit $corner]
+  if {$register_skew(clk) > $limit} {
+    fail [format "clk register skew %.3f ns over the limit of %.2f ns" $register_skew(clk) $limit]
+  }
+  puts [format "clock figures %s: clk register skew %.3f ns within %.2f ns" $corner $register_skew(clk) $limit]
+}

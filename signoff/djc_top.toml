@@ -9,14 +9,14 @@ synth = "build/djc_top/1_synth.v"
 odb = "build/djc_top/6_final.odb"
 gds = "build/djc_top/6_final.gds"
 
-# Power and timing goals of release 1.3
+# Power and timing goals of release 1.4
 [[goal]]
 figure = "power_mw"
-max = 35.0
+max = 25.0
 
 [[goal]]
 figure = "clock_power_mw"
-max = 13.0
+max = 8.8
 
 [[goal]]
 figure = "setup_slack_ns"
@@ -139,6 +139,14 @@ name = "xb_hit_unreset"
 patch = "tests/faults/xb_hit_unreset.patch"
 build = "make synth"
 fails = "gatesim"
+
+# Clock figures, seen to fail on a late leaf
+[[fault]]
+name = "clock_leaf_delayed"
+build = "openroad -exit -no_init tests/faults/delay_clock_leaf.tcl"
+command = "BUILD_DIR=build/djc_top THREADS=4 CLOCK_CORNER=slow DATABASE=build/djc_top/6_final.odb OUTPUT=build/djc_top/reports/clock_figures_fault.txt openroad -exit -no_init scripts/clock_figures.tcl"
+says = "over the limit of 0.35 ns"
+needs = ["build/djc_top/6_final.odb", "build/djc_top/6_final_slow.spef"]
 
 # View check, each seen to fail on a damaged view
 [[fault]]
