@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAMP := tclsh flow/stamp.tcl
 SETUP := flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn place spares repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources pin-order signoff final-checks scan-shift-final check-em proofs clean FORCE
+.PHONY: all synth floorplan scan pdn place spares repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources pin-order spare-map signoff final-checks check-spares check-spares-final scan-shift-final check-em proofs clean FORCE
 
 all: report
 
@@ -106,6 +106,13 @@ $(BUILD_DIR)/views/$(DESIGN)_north_pins.csv: $(BUILD_DIR)/6_final.odb scripts/pi
 
 pin-order: $(BUILD_DIR)/views/$(DESIGN)_north_pins.csv
 
+# Spare cell map for the hand-off, read from the final layout
+$(BUILD_DIR)/views/$(DESIGN)_spares.csv: $(BUILD_DIR)/6_final.odb scripts/spare_map.tcl
+	@mkdir -p $(dir $@)
+	DATABASE=$< OUTPUT=$@ $(OPENROAD) scripts/spare_map.tcl
+
+spare-map: $(BUILD_DIR)/views/$(DESIGN)_spares.csv
+
 # Sign-off checks on the placed design
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $<
@@ -114,13 +121,16 @@ lock:
 	signoff run signoff/$(DESIGN).toml --only lock,design --out build/signoff_lock
 
 # Project checks on the placed design
-checks: check-floorplan check-fanout scan-shift fourstate
+checks: check-floorplan check-fanout check-spares scan-shift fourstate
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
 check-fanout: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_fanout.tcl
+
+check-spares: $(BUILD_DIR)/3_place.odb
+	$(OPENROAD) scripts/check_spares.tcl
 
 scan-shift: $(BUILD_DIR)/3_place.odb
 	scripts/scan_shift/run.sh $<
@@ -159,19 +169,22 @@ proofs:
 # on the final database, then the project's own checks on the final layout.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
-signoff: gds views pin-order $(BUILD_DIR)/power_sources.toml
+signoff: gds views pin-order spare-map $(BUILD_DIR)/power_sources.toml
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 	$(MAKE) final-checks
 
 final-checks:
 	@passed=0; failed=0; \
-	for step in check-floorplan check-fanout scan-shift-final fourstate check-em check-views clock-figures; do \
+	for step in check-floorplan check-fanout check-spares-final scan-shift-final fourstate check-em check-views clock-figures; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
 	echo "final checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+check-spares-final: $(BUILD_DIR)/6_final.odb
+	DATABASE=$< $(OPENROAD) scripts/check_spares.tcl
 
 scan-shift-final: $(BUILD_DIR)/6_final.odb
 	scripts/scan_shift/run.sh $<
@@ -182,7 +195,7 @@ check-em: $(BUILD_DIR)/6_final.odb
 # Continuous integration
 # Every step runs even after an earlier one failed, and the last line counts
 # them in the form that CI reads.
-CI_STEPS := ci-model ci-vectors ci-signoff ci-flow ci-early check-floorplan check-fanout scan-shift fourstate
+CI_STEPS := ci-model ci-vectors ci-signoff ci-flow ci-early check-floorplan check-fanout check-spares scan-shift fourstate
 
 ci:
 	@passed=0; failed=0; \

@@ -97,6 +97,10 @@ built = "build/djc_top/views/djc_top_fast.lib"
 committed = "views/djc_top_north_pins.csv"
 built = "build/djc_top/views/djc_top_north_pins.csv"
 
+[[rebuilt]]
+committed = "views/djc_top_spares.csv"
+built = "build/djc_top/views/djc_top_spares.csv"
+
 # The project's own checks, each seen to fail on a damaged database
 [[fault]]
 name = "merged_replicas"
@@ -132,6 +136,13 @@ build = "tclsh tests/faults/widen_obstruction.tcl"
 command = "ABSTRACT_LEF=build/djc_top/views/djc_top.lef tclsh flow/abstract.tcl"
 says = "outside the reserved area"
 needs = ["build/djc_top/views/djc_top.lef"]
+
+[[fault]]
+name = "spare_group_removed"
+build = "openroad -exit -no_init tests/faults/remove_spare_group.tcl"
+command = "openroad -exit -no_init scripts/check_spares.tcl"
+says = "spare rules broken: group count"
+needs = ["build/djc_top/3_place.odb"]
 
 # A cone's gated pair that keeps its power-up value
 [[fault]]
