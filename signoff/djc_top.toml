@@ -144,6 +144,14 @@ command = "openroad -exit -no_init scripts/check_spares.tcl"
 says = "spare rules broken: group count"
 needs = ["build/djc_top/3_place.odb"]
 
+# A spare gate left on a register leaf of clk
+[[fault]]
+name = "gate_on_register_leaf"
+build = "openroad -exit -no_init tests/faults/gate_on_leaf.tcl"
+command = "openroad -exit -no_init scripts/branch_census.tcl"
+says = "register clock pins of clk are in no branch"
+needs = ["build/djc_top/4_1_cts.odb"]
+
 # A cone's gated pair that keeps its power-up value
 [[fault]]
 name = "xb_hit_unreset"
