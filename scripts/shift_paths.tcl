@@ -47,14 +47,20 @@ proc worst {label delay args} {
 
 # Report scan_en, the gates' SCE pins, the crossings and the rest
 set rows {}
-set gate_enables [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1" *] -filter "lib_pin_name == SCE"]
+set compute_registers [all_registers -clock clk -clock_pins]
+set config_registers [all_registers -clock cfg_clk -clock_pins]
+set compute_inputs [all_registers -clock clk -data_pins]
+set config_inputs [all_registers -clock cfg_clk -data_pins]
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp_1" *] -filter "lib_pin_name == SCE"]
+set functional_enables [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp_1" {*_gate.gate_cell}] -filter "lib_pin_name == SCE"]
 set spare_enables [get_pins spare_g*_gate/SCE]
 foreach delay {max min} {
   worst "scan_en to any pin" $delay -from [get_ports scan_en]
   worst "scan_en to gate SCE" $delay -from [get_ports scan_en] -to $gate_enables
   worst "scan_en to spare gate SCE" $delay -from [get_ports scan_en] -to $spare_enables
-  worst "clk to cfg_clk" $delay -from [get_clocks clk] -to [get_clocks cfg_clk]
-  worst "cfg_clk to clk" $delay -from [get_clocks cfg_clk] -to [get_clocks clk]
+  worst "scan_en to other gate SCE" $delay -from [get_ports scan_en] -to $functional_enables
+  worst "clk to cfg_clk registers" $delay -from $compute_registers -to $config_inputs
+  worst "cfg_clk to clk registers" $delay -from $config_registers -to $compute_inputs
   worst "into spare flip-flops" $delay -to [get_pins spare_g*_flop_*/SCD]
   worst "all paths" $delay
 }
