@@ -6,8 +6,9 @@ The plan was reviewed before any design work, against the requirements
 alone, by working concrete cases through it. R1 to R12 come from the first
 review, R13 and R14 from a second review of the plan, R15 to R17 from a
 review of the architecture as built, R18 to R22 from the review of
-release 1.1's delayed-jet counter, made as an ECO, and R23 to R26 from the
-review of release 1.3's power plan. Each fix is in the
+release 1.1's delayed-jet counter, made as an ECO, R23 to R26 from the
+review of release 1.3's power plan, and R27 to R31 from the review of
+release 1.4's spare cells and scan-enable timing. Each fix is in the
 documents "Delayed-jet timing combiner: specification" and "Delayed-jet
 timing combiner: ports and registers", in the form in which it was built.
 
@@ -17,7 +18,8 @@ the placed and the final databases. The sign-off checks named below are
 those of the full sign-off run s3 on the final layout at 8 cones. For R18 to
 R22 they are those of run s5, the sign-off of release 1.1's ECO, and the run
 ``jet_count`` is the one that release 1.1's patch adds to the bench. For R23 to R26 they are
-those of run c8, the release run of release 1.3.
+those of run c8, the release run of release 1.3, and for R27 to R31 those of
+run c10, the release run of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +306,53 @@ those of run c8, the release run of release 1.3.
      - The counter's gate stays as a stated exception, since it closes an
        open item of release 1.1 for one gate cell.
      - the power breakdowns before and after, by instance (runs b1 and a1)
+   * - R27
+     - A spare gate drives only its two flip-flops, so the tree builder can
+       cluster its clock pin with up to seven registers on one ``buf_4``
+       leaf. The branch balance then descends into that leaf, keeps the
+       gate's branch and drops the leaf's registers without a message, which
+       leaves them at the tree builder's raw arrival.
+     - high
+     - The tree stage takes the spare gates off the clocks while the tree
+       is built, then gives each a ``buf_4`` leaf of its own beside its
+       nearest register leaf. The balance stops with an error when a
+       register clock pin of ``clk`` lies in no branch.
+     - the fault ``gate_on_register_leaf`` (a gate moved onto a register
+       leaf: 4 of 5,261 register clock pins in no branch), the branch census
+       of the tree (0 outside every branch, release 1.3's tree also 0), and
+       the clock figures' skew limit of 0.35 ns (fault
+       ``clock_leaf_delayed``)
+   * - R28
+     - The nearest grid point to the ``hit_valid[0]`` register at the north
+       edge is about 122 um away, and the row of points just below the SRAM
+       halos falls within a few microns of the read registers.
+     - low
+     - One group stands at the inner corner of each SRAM pair. The read
+       registers and the spares are held while the placement is legalized,
+       and a group moves clear of held cells.
+     - ``scripts/check_spares.tcl`` on the placed and final layouts (every
+       cell within 120 um of a group)
+   * - R29
+     - Each group has 29 held pins, which at 8 pins a tie cell need four
+       ``tielo`` cells and one ``tiehi``, not the three ties first planned.
+     - low
+     - Each group has 4 ``tielo`` and 1 ``tiehi`` cells, 21 cells and
+       345 um2 with the diode.
+     - ``scripts/check_spares.tcl`` (contents and tie loads, at most 7 on
+       one tie cell)
+   * - R30
+     - The compute chains grow by the spare flip-flops, so the chip's shift
+       counts change.
+     - low
+     - The integration notes give the new chain lengths (751 and 752 on
+       ``clk``, 98 on ``cfg_clk``).
+     - the scan shift simulation through every chain and the floorplan
+       check's chain figures
+   * - R31
+     - A later metal-only change cannot repair an antenna with the flow's
+       diodes, which are base-layer cells.
+     - low
+     - Each group holds one ``antennanp``, and the integration notes say to
+       repair with layer jumpers or the spare diodes.
+     - ``scripts/check_spares.tcl`` counts the diode in every group. The
+       later change's own antenna check is not run here.

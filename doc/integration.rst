@@ -14,8 +14,8 @@ Hand-off views
 
 The views below are written from the final database
 (``build/djc_top/6_final.odb``). The LEF, the slow and fast timing models and
-the north-edge pin file are also committed in ``views/``, each with a first
-line that names its generator, and sign-off's rebuilt check holds the
+the north-edge pin file and the spare map are also committed in ``views/``,
+each with a first line that names its generator, and sign-off's rebuilt check holds the
 committed copies to the build (the timing models within 1%). The layout,
 netlist and parasitics stay build products.
 
@@ -50,6 +50,9 @@ netlist and parasitics stay build products.
      - ``views/djc_top_north_pins.csv``
      - ``make pin-order views-commit``, checked against the specified order
        by ``scripts/pin_order_file.tcl``
+   * - spare map
+     - ``views/djc_top_spares.csv``
+     - ``make spare-map views-commit``, from ``scripts/spare_map.tcl``
 
 The abstract has every pin of the layout on its edge and layer, in the same
 order, and one obstruction over the core on each layer from Metal1 to
@@ -257,8 +260,10 @@ Scan
 
 There are eight chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold
 the ``clk`` registers and chain 7 the ``cfg_clk`` registers, so no chain mixes
-clock domains. Shift at 20 MHz on both clocks with ``scan_en`` and
-``test_mode`` at 1. The SRAMs are not scanned.
+clock domains. Shift at 20 MHz on both clocks with ``test_mode`` at 1 and
+``scan_en`` at 1. The SRAMs are not scanned. Every spare flip-flop is on the
+chains of its clock domain, so the chains are longer than in release 1.3
+(run r9, the stitch of the placed design, and ``make check-floorplan``):
 
 .. list-table::
    :header-rows: 1
@@ -266,18 +271,93 @@ clock domains. Shift at 20 MHz on both clocks with ``scan_en`` and
    * - chains
      - clock
      - flip-flops each
-   * - 0, 1, 3, 5
+   * - 0, 2, 4
      - ``clk``
-     - 731
-   * - 2, 4, 6
+     - 751
+   * - 1, 3, 5, 6
      - ``clk``
-     - 732
+     - 752
    * - 7
      - ``cfg_clk``
-     - 94
+     - 98
 
-The scan input and output budgets are 20% of the shift period, counted from
-the mean clock arrival. The chains hold 5,214 flip-flops in all.
+The chains hold 5,359 flip-flops in all, against 5,247 in release 1.3. Of
+them, 108 spares are on chains 0 to 6 and 4 on chain 7. Update the chip's shift counts to these lengths. A spare
+flip-flop shifts like any other and captures 0 from its tied ``D`` pin, so
+your patterns must expect 0 there after a capture.
+
+The shift mode times ``scan_en`` like the other scan inputs, with 20% of the
+50 ns shift period counted from the mean clock arrival, to every ``SCE`` pin
+of the flip-flops and clock gates. ``scan_en`` may therefore change one shift
+period before the capture edge and one period after it. The scan input and
+output budgets are 20% of the shift period as well.
+
+Spare cells
+===========
+
+The block holds 56 spare groups for later metal-only changes, on a grid of
+10 columns by 6 rows over the core (about 176 um by 143 um apart). The grid
+points that fall on an SRAM pair or its halo are dropped, and one group stands
+at the inner corner of each SRAM pair at the north edge. Every standard cell
+lies within 120 um of a group. Each group holds 21 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - use
+   * - 2 ``inv_2``, 2 ``nand2_2``, 2 ``nor2_2``
+     - inversion and two-input logic
+   * - 1 ``a21oi_2``, 1 ``o21ai_1``
+     - three-input logic in one level
+   * - 1 ``xor2_1``, 1 ``xnor2_1``
+     - comparison and parity
+   * - 1 ``mux2_2``, 1 ``buf_4``
+     - selection and long nets
+   * - 2 ``sdfrbpq_1`` behind 1 ``slgcp_1``
+     - state, on the scan chains
+   * - 1 ``antennanp``
+     - antenna repair of the change's new nets
+   * - 4 ``tielo``, 1 ``tiehi``
+     - the held inputs, at most 7 pins on one tie cell
+
+Every logic input, both ``D`` pins and the gate's ``GATE`` pin are tied low,
+and both ``RESET_B`` pins high. The gate's ``SCE`` pin takes ``scan_en`` and its
+``GCLK`` clocks the group's two flip-flops, so they stand still in
+functional use and shift in scan. Groups 05 and 06, nearest the register
+port, are on ``cfg_clk``, and the others on ``clk``. The combinational spares
+and the ties are dont_touch in the flow.
+
+The spare map ``views/djc_top_spares.csv`` has one line for each spare: its
+group, instance, cell, lower-left corner in um, orientation and clock. The
+flow writes it from the final layout (``make spare-map``), and sign-off's
+rebuilt check holds the committed copy to the build. ``scripts/check_spares.tcl``
+(``make check-spares`` on the placed design, ``make check-spares-final`` on
+the final one) holds a layout to the group contents, ties, clocking, distance
+and chain rules.
+
+Making a metal-only change
+--------------------------
+
+A change keeps the base layers, which are every layer up to and including
+Metal1 (active, poly, implants, contacts and Metal1). It may use Via1 to
+Metal5 and their vias. TopMetal1 and TopMetal2 carry the grid and stay free
+for the chip. Every spare pin is reachable from Metal2, because no spare
+stands under a blockage that covers its pins.
+
+#. Pick the cells from the map, in the group nearest the logic that you
+   change. A change that needs more cells takes the neighbouring groups.
+#. Disconnect each spare input that you use from its tie cell, and connect
+   it to the new logic. Leave the unused spares tied.
+#. To take a spare flip-flop into use, tie its gate's ``GATE`` pin high (or
+   to an enable), and rewire its ``D`` and ``RESET_B`` pins. The flip-flop is
+   already on its chain and its gate already takes ``scan_en``.
+#. Route the changed nets on Metal2 to Metal5 only. The flow's antenna repair
+   adds diodes, which are base-layer cells, so repair antennas with layer
+   jumpers (``repair_antennas -jumper_only``) or with the spare diodes of the
+   groups that you use.
+#. Sign the change off as a new release, with the frozen base layers and the
+   antenna check.
 
 Releases 1.1 and 1.2
 ====================

@@ -707,9 +707,20 @@ clock domains, and no chain ends on the first stage of a synchronizer.
 ``test_mode`` bypasses every reset synchronizer, and every clock gate passes
 the clock while ``scan_en`` is high. The SRAMs are not scanned. Scan
 flip-flops and clock gates are in the netlist from the first placement,
-because they cost about 0.2 ns on each path and 11 to 13% of the area. In the
-current placed database chains 0, 1, 3 and 5 hold 731 flip-flops each,
-chains 2, 4 and 6 hold 732, and chain 7 holds 94, 5,214 in all.
+because they cost about 0.2 ns on each path and 11 to 13% of the area. The
+spare flip-flops (see the integration notes) are on the chains of their
+clock domain. Chains 0, 2 and 4 hold 751 flip-flops each, chains 1, 3, 5
+and 6 hold 752, and chain 7 holds 98, 5,359 in all.
+
+The shift mode (``constraints/shift.sdc``) runs both clocks at 20 MHz as
+related clocks and holds only ``test_mode`` at 1. ``scan_en`` is free and has
+the scan ports' budget of 20% of the period, so the mode times shift, the
+shift entry and exit, and the capture one period after the last shift edge.
+Setup, hold and the clock gates' checks must be met in it at both corners,
+from ``scan_en`` to every ``SCE`` pin, on the functional paths and on the
+crossings. The timer takes a clock gate whose ``GATE`` pin is tied low for
+closed whatever ``SCE`` holds, so the mode opens the spare gates by case
+analysis on their ``GATE`` pins, as ``scan_en`` does during the shift.
 
 Verification
 ============

@@ -26,6 +26,7 @@ layout-picture` from release 1.3's final layout.
 | 1.0 | 751b7dc | the block at eight cones, from RTL to GDS | `make signoff` in a clean clone of 751b7dc ([runs/release.rst](runs/release.rst)) |
 | 1.1 | 8fe687e | `JET_COUNT` added as a functional ECO on release 1.0's routed database | `make signoff` in a clean clone of 8fe687e, which rebuilds release 1.0 and then makes the ECO ([runs/jet-count-eco.rst](runs/jet-count-eco.rst)) |
 | 1.2 | 1474658 | release 1.1's function in the RTL, rebuilt from RTL to GDS with release 1.0's floorplan, pin order, grid, clock plan and scripts, and a stronger bench | `make signoff` in a clean clone of 1474658 ([runs/release-1.2.rst](runs/release-1.2.rst)); its records, the moment-unit proofs and the documents followed in later commits |
+| 1.4 | c6b6853 | release 1.3 with 56 spare-cell groups for metal-only changes and `scan_en` timed in the shift mode; 24.965 mW, setup +0.279 ns, hold +0.048 ns, `clk` skew 0.289 ns (runs c10, c11) | `make signoff` in a clean clone of c6b6853, with the record and views of bab35dc ([runs/release-1.4.rst](runs/release-1.4.rst)) |
 | 1.3 | ce8f02c | release 1.2's function at 57% of its power: clock gates on each cone's XB pair and on `JET_COUNT`, a clock tree of `buf_4` leaves under a `buf_8` trunk, and downsizing in the ECO stage, with release 1.0's floorplan, pin order, grid and abstract | `make signoff` in a clean clone of ce8f02c ([runs/release-1.3.rst](runs/release-1.3.rst)); its sign-off figures, records and documents followed in later commits |
 
 Each clone must sit beside the locked files of its own time: the lock check
