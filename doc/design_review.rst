@@ -314,9 +314,11 @@ run c10, the release run of release 1.4.
        leaves them at the tree builder's raw arrival.
      - high
      - The tree stage takes the spare gates off the clocks while the tree
-       is built, then gives each a ``buf_4`` leaf of its own beside its
-       nearest register leaf. The balance stops with an error when a
-       register clock pin of ``clk`` lies in no branch.
+       is built, then gives each a leaf of its own on the net that drives
+       its nearest leaf with a sequential load. The leaf is a ``buf_1``, not
+       the planned ``buf_4``, which put the block over its power goals (run
+       r9). The balance stops with an error when a register clock pin of
+       ``clk`` lies in no branch.
      - the fault ``gate_on_register_leaf`` (a gate moved onto a register
        leaf: 4 of 5,261 register clock pins in no branch), the branch census
        of the tree (0 outside every branch, release 1.3's tree also 0), and
@@ -328,8 +330,8 @@ run c10, the release run of release 1.4.
        halos falls within a few microns of the read registers.
      - low
      - One group stands at the inner corner of each SRAM pair. The read
-       registers and the spares are held while the placement is legalized,
-       and a group moves clear of held cells.
+       registers are held FIRM while the spares are legalized, and a group
+       moves clear of held cells.
      - ``scripts/check_spares.tcl`` on the placed and final layouts (every
        cell within 120 um of a group)
    * - R29

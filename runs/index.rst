@@ -9,10 +9,13 @@ corner. Before the clock tree, clocks are ideal and parasitics are estimated
 from placement. Area is the standard-cell area without the four SRAMs (181,237
 um2). An empty cell means the figure was not taken in that run. Rows p, r and
 x give the flow's own timing, and rows s and c sign-off's. Rows e are the ECO
-runs of release 1.1, with the flow's own timing. Rows m are mutant draws
-and rows f runs of ``make proofs``. Row b is a power breakdown, and rows a the runs of release 1.3's power measures, each judged by sign-off's power and timing checks alone. Row g is a fault run. From run p7 on the flow extracts and
-times its corners as sign-off does. Release 1.2 changed the RTL once more,
-to release 1.1's function, which the lock holds.
+runs of release 1.1, with the flow's own timing. Rows m are mutant draws and
+rows f runs of ``make proofs``. Row b is a power breakdown, and rows a the
+runs of release 1.3's power measures, each judged by sign-off's power and
+timing checks alone. Row g is a fault run, and row q a report on a finished
+build. Rows r9 to c11 and q1 are release 1.4's. From run p7 on the flow
+extracts and times its corners as sign-off does. Release 1.2 changed the RTL
+once more, to release 1.1's function, which the lock holds.
 
 The RTL is frozen from run s1 on: a later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Two changes came
@@ -603,3 +606,93 @@ reset of the signals that reach the SRAM pins.
      - 0
      - 738,049
      - `Release 1.3: power at the same clock <release-1.3.rst>`_
+   * - r9
+     - 8
+     - flow of release 1.4 with buf_4 spare leaves and buf_4 balance cells, from RTL to GDS and views
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.4: spare cells and the scan enable timed <release-1.4.rst>`_
+   * - s9
+     - 8
+     - sign-off of r9: 30 checks passed, goals failed (25.107 mW, clock 8.852 mW); clk skew 0.249 ns
+     - +0.254
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 760,120
+     - `Release 1.4: spare cells and the scan enable timed <release-1.4.rst>`_
+   * - r10
+     - 8
+     - spares held at legalization, buf_1 balance cells, from the spare stage to GDS and views
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.4: spare cells and the scan enable timed <release-1.4.rst>`_
+   * - s10
+     - 8
+     - sign-off of r10: goals met (24.863 mW, clock 8.604 mW); faults failed, since the clock figures fail without the fault (clk skew 0.388 ns)
+     - +0.315
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 760,810
+     - `Release 1.4: spare cells and the scan enable timed <release-1.4.rst>`_
+   * - c10a
+     - 8
+     - r10 with each balance round legalized (d3ca57d); stopped after routing at clk skew 0.416 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.4: spare cells and the scan enable timed <release-1.4.rst>`_
+   * - c10
+     - 8
+     - make signoff in a fresh clone of c6b6853 (buf_4 balance cells, buf_1 spare leaves): SIGNOFF PASS, 32 checks, goals 9 of 9, final checks 8 of 8; clk skew 0.289 ns
+     - +0.279
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 760,041
+     - `Release 1.4: spare cells and the scan enable timed <release-1.4.rst>`_
+   * - c11
+     - 8
+     - signoff --release on c10's build: SIGNOFF PASS, 32 checks
+     - +0.279
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 760,041
+     - `Release 1.4: spare cells and the scan enable timed <release-1.4.rst>`_
+   * - r11
+     - 8
+     - tree stage only, on c10's placement: latency chains and spare leaves made buf_4; 188 balance cells against 117, and the cells above the gates 0.146 mW more (scripts/tree_power.tcl); stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.4: spare cells and the scan enable timed <release-1.4.rst>`_
+   * - q1
+     - 8
+     - scripts/spare_clock.tcl on c10's final layout: spare flip-flops clocked 1.274 to 2.588 ns (slow), registers 2.175 to 2.464 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.4: spare cells and the scan enable timed <release-1.4.rst>`_

@@ -155,6 +155,12 @@ Power and skew attempts
      - 24.965
      - 8.698
      - 0.289
+   * - r11
+     - c10's placement; latency chains and spare leaves ``buf_4`` (tree
+       stage only, stopped)
+     -
+     -
+     -
 
 In r9 the 56 ``buf_4`` spare leaves took 0.298 mW and the 116 ``buf_4``
 balance cells 0.630 mW. ``buf_1`` balance cells (0.352 mW for 147) met both
@@ -165,6 +171,40 @@ balance cells and makes the spare leaves ``buf_1``, since each drives one
 clock pin that never clocks in functional use. The plan asked for ``buf_4``
 spare leaves; the release departs from it for the power goal. Power stays
 0.035 mW under its goal.
+
+Run r11 looked for the 0.154 mW that ``buf_4`` spare leaves cost elsewhere
+in the tree. The tree builder delays the branches with a short insertion
+delay by chains of its tree buffer: 71 ``buf_8`` cells drew 0.975 mW in c10
+(sign-off's power, by instance), 11% of the clock power. r11 rebuilt the
+tree stage alone from c10's placement with those cells swapped to ``buf_4``
+and ``buf_4`` spare leaves. The chains became slower, the latest branch
+moved from 2.518 to 2.970 ns (placement estimates), and the balance added
+188 cells instead of 117. ``scripts/tree_power.tcl``, which sums the tree
+cells' power at the tree stage with the flow's default activity, gave:
+
+.. list-table:: Tree cells above the clock gates, tree stage (slow corner, default activity)
+   :header-rows: 1
+
+   * - cells
+     - c10
+     - r11
+   * - latency chains (71)
+     - 0.788 mW
+     - 0.515 mW
+   * - balance cells
+     - 0.494 mW (117)
+     - 0.792 mW (188)
+   * - spare leaves (56)
+     - 0.110 mW (``buf_1``)
+     - 0.230 mW (``buf_4``)
+   * - register-trunk leaves, ``cfg_clk`` delay, spare gates
+     - 0.291 mW
+     - 0.292 mW
+   * - sum
+     - 1.683 mW
+     - 1.829 mW
+
+That is 0.146 mW more, so r11 was stopped at the tree stage and not routed.
 
 Shift mode with ``scan_en`` free
 ================================
@@ -267,7 +307,7 @@ Before and after
      - 5,359
    * - view check
      - within 12.8 ps
-     - passed (check-views, c10)
+     - within 11.3 ps (``make check-views``, c10)
 
 The spares add 0.59 mW: 0.26 mW in the 56 spare leaves and the spare cells
 (almost all of it in the gates' clock pins), and the rest in the 40 balance
@@ -295,12 +335,40 @@ Run c11 was ``signoff run signoff/djc_top.toml --release`` on c10's build:
 
    SIGNOFF PASS djc_top: 32 passed; not applicable: frozen, levels
 
+Spare clock arrival
+===================
+
+The spare branches are left out of the balance. ``scripts/spare_clock.tcl``
+on c10's final layout (run q1), with the spare gates opened by case analysis
+as in the flow, gives the spare flip-flops' clock arrival, midway between
+early and late as the clock figures count it:
+
+.. code-block:: text
+
+   spare clock slow: 112 spare flip-flops, arrival 1.274 to 2.588 ns (earliest spare_g22_flop_1/CLK)
+   spare clock fast: 112 spare flip-flops, arrival 0.510 to 1.054 ns (earliest spare_g22_flop_1/CLK)
+
+At the slow corner 38 of them arrive before 2.0 ns, against 2.175 to 2.464
+ns at the registers. The tree stage hangs each spare leaf on the net that
+drives the nearest leaf with a sequential load, and many such leaves drive
+the functional clock gates, whose registers arrive through the gate and its
+subtree about 1 ns later. ``spare_g22``'s leaf, for one, hangs on
+``clknet_2_0_0_clk``, the output of a second-level trunk buffer. It costs
+nothing in functional use or in shift, where sign-off's hold is met, but a
+later change that takes such a flip-flop into use must time its paths; the
+integration notes say so.
+
 What failed or went unchecked
 =============================
 
 * Runs r10 and c10a missed the skew limit (0.388 and 0.416 ns), r9 the
   power goals (25.107 and 8.852 mW). None of them is released.
-* The spare leaves are ``buf_1``, not the plan's ``buf_4``.
+* The spare leaves are ``buf_1``, not the plan's ``buf_4``. Three attempts
+  to afford ``buf_4`` leaves missed: r9 (power goals), r10 and c10a (skew
+  limit, with ``buf_1`` balance cells), r11 (more tree power at the tree
+  stage).
+* The spare flip-flops are clocked up to 1.05 ns before the registers' mean
+  at the slow corner (q1). No check holds their arrival.
 * The spare gates are opened by case analysis in the shift mode, because
   the timer ignores ``SCE`` when ``GATE`` is constant.
 * The metal-only change procedure in the integration notes has not been

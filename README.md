@@ -17,7 +17,9 @@ The SRAM pairs sit at the north corners with their pins facing south, the hit
 and frame pins fill the north edge between them, and the register port, clocks
 and scan pins are on the south edge. The vertical lines are the TopMetal1
 supply straps. The picture is `doc/layout.png`, written by `make
-layout-picture` from release 1.3's final layout.
+layout-picture` from release 1.4's final layout (run c10).
+[doc/spares.png](doc/spares.png) marks the 56 spare-cell groups on the same
+layout (`make spare-picture`).
 
 ## Releases
 
@@ -26,52 +28,134 @@ layout-picture` from release 1.3's final layout.
 | 1.0 | 751b7dc | the block at eight cones, from RTL to GDS | `make signoff` in a clean clone of 751b7dc ([runs/release.rst](runs/release.rst)) |
 | 1.1 | 8fe687e | `JET_COUNT` added as a functional ECO on release 1.0's routed database | `make signoff` in a clean clone of 8fe687e, which rebuilds release 1.0 and then makes the ECO ([runs/jet-count-eco.rst](runs/jet-count-eco.rst)) |
 | 1.2 | 1474658 | release 1.1's function in the RTL, rebuilt from RTL to GDS with release 1.0's floorplan, pin order, grid, clock plan and scripts, and a stronger bench | `make signoff` in a clean clone of 1474658 ([runs/release-1.2.rst](runs/release-1.2.rst)); its records, the moment-unit proofs and the documents followed in later commits |
-| 1.4 | c6b6853 | release 1.3 with 56 spare-cell groups for metal-only changes and `scan_en` timed in the shift mode; 24.965 mW, setup +0.279 ns, hold +0.048 ns, `clk` skew 0.289 ns (runs c10, c11) | `make signoff` in a clean clone of c6b6853, with the record and views of bab35dc ([runs/release-1.4.rst](runs/release-1.4.rst)) |
 | 1.3 | ce8f02c | release 1.2's function at 57% of its power: clock gates on each cone's XB pair and on `JET_COUNT`, a clock tree of `buf_4` leaves under a `buf_8` trunk, and downsizing in the ECO stage, with release 1.0's floorplan, pin order, grid and abstract | `make signoff` in a clean clone of ce8f02c ([runs/release-1.3.rst](runs/release-1.3.rst)); its sign-off figures, records and documents followed in later commits |
+| 1.4 | c6b6853 | release 1.3 with 56 spare-cell groups for metal-only changes and `scan_en` timed in the shift mode; 24.965 mW, setup +0.279 ns, hold +0.048 ns, `clk` skew 0.289 ns (runs c10, c11) | `make signoff` in a clean clone of c6b6853, with the record and views of bab35dc ([runs/release-1.4.rst](runs/release-1.4.rst)); its records, documents and two report scripts followed in later commits |
 
 Each clone must sit beside the locked files of its own time: the lock check
 of release 1.0 or 1.1 fails against release 1.2's locked RTL, which holds the
-counter. The abstract `views/djc_top.lef` is the same file in all four
-releases, so the chip's floorplan takes any of them unchanged.
+counter. The abstract `views/djc_top.lef` is the same file in all five
+releases, so the chip's floorplan takes any of them unchanged. Release 1.4
+changes the scan chain lengths, so the chip's scan test must take its new
+shift counts (integration notes, section "Scan").
 
-## Targets and results, release 1.3
+## Targets and results, release 1.4
 
-Figures are from run c9, `signoff run signoff/djc_top.toml --release` on the
-build of run c8, unless another run is named. Run c8 was `make signoff` in a
-fresh clone of commit ce8f02c beside the locked files, on 8 threads, with an
+Figures are from run c11, `signoff run signoff/djc_top.toml --release` on the
+build of run c10, unless another run is named. Run c10 was `make signoff` in a
+fresh clone of commit c6b6853 beside the locked files, on 8 threads, with an
 empty build folder: it built every stage to GDS and the views, gave SIGNOFF
-PASS (lock and record included) and passed the seven final checks. Run s8,
-the first sign-off of the same layout, wrote `runs/signoff.csv` with the same
-figures. Runs are listed in [runs/index.rst](runs/index.rst).
+PASS (lock and record included, goals 9 of 9, faults 11 of 11) and passed the
+eight final checks. Sign-off's record of the same layout, taken in c10's
+build before its sign-off step, wrote `runs/signoff.csv`. Runs are listed in
+[runs/index.rst](runs/index.rst).
 
 | target (requirements, release plan) | limit | measured | run |
 |---|---|---|---|
-| compute clock at the slow corner, 5% OCV | 120.24 MHz (8.316 ns) | setup slack +0.291 ns, func and load | c9 |
-| setup floor of release 1.3 (goal `setup_slack_ns`) | at least +0.10 ns | +0.291 ns | c9 |
-| hold at the slow and fast corners | no negative slack | +0.182 ns slow, +0.045 ns fast, in every mode | c9 |
-| power on the workload (goal `power_mw`) | at most 35.0 mW | 24.37 mW | c9 |
-| clock network power (goal `clock_power_mw`) | at most 13.0 mW | 8.22 mW | c9 |
-| `clk` skew at the slow corner | at most 0.463 ns (release 1.2's) | 0.296 ns | `scripts/clock_figures.tcl`, c8 |
-| hit input delay | 3.3 ns | met in func and load | c9 |
-| frame output delay | 3.7 ns | met in func and load | c9 |
-| register port input and output delay | 12.5 ns on the 40 MHz clock | met in func and load | c9 |
-| outline | die area at most 1,650,000 um2 | 1797.60 x 898.80 um, 1,615,683 um2, release 1.0's | c9 |
-| starting utilization | 53% | 53.4% at the floorplan, 61.2% final | c8 (floorplan), c9 |
-| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | signal wire on Metal2 to Metal5 only; no wire on TopMetal2 | c9 |
-| static IR drop | at most 1.5% per rail inside the block | 0.071% (0.85 mV), fed at the chip's TopMetal2 crossings | c9 |
-| grid currents | DC limits of the technology LEF | worst segment at 9.9% of its limit | `scripts/check_em.tcl`, c8 |
-| latency | at most 18 cycles, constant | 16 cycles, spread 0 | c9 (bench) |
-| throughput | 4 hits per cycle, 1 frame per crossing | 4.0 and 1.0 | c9 (bench) |
-| register fanout | at most 24 sinks | 23 | `scripts/check_fanout.tcl`, c8 |
-| size | about 33,000 cells | 33,303 logic cells; 45,500 cells placed | c9 |
-| scan | full scan, chains balanced | 5,247 flip-flops on 8 chains; compute chains 736 (six) and 737 (one) | `scripts/scan_shift/run.sh` and the floorplan check, c8 |
-| DRC and LVS | no marker, no waiver | 0 markers; LVS clean | c9 |
-| bench, coverage and mutants | every run; 90%; 26 of 30 and 14 of 20 | 12 entries (14 runs) pass on RTL and netlists; 100% of lines and branches; 30 of 30, 20 of 20 | c9 |
-| hand-off views | the abstract equal to release 1.0's; models within 20 ps of the flat timing | LEF and pin file unchanged (rebuilt check); models within 12.8 ps | c9, `scripts/check_views.tcl` in c8 |
-| clock insertion, for the chip | (no target) | `clk` registers 2.228 ns mean; `cfg_clk` 2.265 ns, 0.011 ns skew (slow corner) | `scripts/clock_figures.tcl`, c8 |
+| compute clock at the slow corner, 5% OCV | 120.24 MHz (8.316 ns) | setup slack +0.279 ns, func and load | c11 |
+| setup floor (goal `setup_slack_ns`) | at least +0.10 ns | +0.279 ns | c11 |
+| hold at the slow and fast corners | no negative slack, in every mode | +0.168 ns slow, +0.048 ns fast, in func, load and shift | c11 |
+| power on the workload (goal `power_mw`) | at most 25.0 mW | 24.965 mW | c11 |
+| clock network power (goal `clock_power_mw`) | at most 8.8 mW | 8.698 mW | c11 |
+| `clk` skew at the slow corner | at most 0.35 ns | 0.289 ns | `scripts/clock_figures.tcl`, c10 |
+| `scan_en` in the shift mode | 20% of the 50 ns shift period, to every `SCE` pin | setup +33.704 ns (slow); hold +1.341 ns slow, +0.423 ns fast | c11 (setup), `make shift-paths` in c10 (hold) |
+| hit input delay | 3.3 ns | met in func and load | c11 |
+| frame output delay | 3.7 ns | met in func and load | c11 |
+| register port input and output delay | 12.5 ns on the 40 MHz clock | met in func and load | c11 |
+| outline | die area at most 1,650,000 um2 | 1797.60 x 898.80 um, 1,615,683 um2, release 1.0's | c11 |
+| starting utilization | 53% | 53.38% at the floorplan, 62.7% final | c10 (floorplan), c11 |
+| layers | signals Metal1 to Metal5; grid Metal5 and TopMetal1; TopMetal2 free | signal wire on Metal2 to Metal5 only; no wire on TopMetal2 | c11 |
+| static IR drop | at most 1.5% per rail inside the block | 0.074% (0.889 mV), fed at the chip's TopMetal2 crossings | c11 |
+| grid currents | DC limits of the technology LEF | worst segment at 11.7% of its limit | `scripts/check_em.tcl`, c10 |
+| latency | at most 18 cycles, constant | 16 cycles, spread 0 | c11 (bench) |
+| throughput | 4 hits per cycle, 1 frame per crossing | 4.0 and 1.0 | c11 (bench) |
+| register fanout | at most 24 sinks | 23 | `scripts/check_fanout.tcl`, c10 |
+| size | about 33,000 cells | 33,303 logic cells; 46,895 cells placed, spares included | c11 |
+| scan | full scan, chains balanced, spares on their domain's chains | 5,359 flip-flops on 8 chains; compute chains 751 and 752, configuration chain 98 | `scripts/scan_shift/run.sh` and the floorplan check, c10 |
+| spare cells | about 56 groups of 21 cells; every standard cell within 120 um of a group | 56 groups, 1,176 cells, 19,305 um2; worst distance 92.08 um | `scripts/check_spares.tcl`, c10 |
+| DRC and LVS | no marker, no waiver | 0 markers; LVS clean | c11 |
+| bench, coverage and mutants | every run; 90%; 85% and 70% | 12 entries (14 runs) pass on RTL and both netlists; 100% of lines and branches; 30 of 30, 20 of 20 | c11 |
+| hand-off views | the abstract and pin file equal to release 1.0's; models within 20 ps of the flat timing | LEF and pin file unchanged (rebuilt check); models within 11.3 ps | c11, `scripts/check_views.tcl` in c10 |
+| clock insertion, for the chip | (no target) | `clk` registers 2.322 ns mean; `cfg_clk` 2.394 ns, 0.010 ns skew (slow corner) | `scripts/clock_figures.tcl`, c10 |
 
 The table of figures that the record check holds later runs to is
-[runs/signoff.csv](runs/signoff.csv), written by run s8 on the same layout.
+[runs/signoff.csv](runs/signoff.csv), written from c10's layout.
+
+## Release 1.4
+
+Release 1.4 has release 1.3's RTL, function, clock, latency, ports, pin
+order, outline, floorplan, grid and abstract. It adds spare cells, so that a
+later change can be made in the metal and via layers alone, and times the
+scan enable. What changed:
+
+- A spare stage after global placement (`flow/spares.tcl`) puts 56 groups
+  of 21 cells on a 10 by 6 grid over the core, less the points on the SRAM
+  pairs, plus one group at each pair's inner corner. Each group holds 2
+  `inv_2`, 2 `nand2_2`, 2 `nor2_2`, `a21oi_2`, `o21ai_1`, `xor2_1`,
+  `xnor2_1`, `mux2_2`, `buf_4`, two `sdfrbpq_1` behind an `slgcp_1`, an
+  `antennanp`, and 4 `tielo` and a `tiehi` with at most 7 pins each. The
+  read registers under the SRAM data pins are held FIRM while the stage
+  legalizes. The combinational spares and ties are dont_touch, and the
+  ECO's downsizing leaves every spare at its size.
+- Each spare gate's `GATE` is tied low and its `SCE` takes `scan_en`; the
+  spare flip-flops have `D` low and `RESET_B` high and are stitched into the
+  chains of their domain (groups 05 and 06 on `cfg_clk`).
+- The tree stage takes the spare gates off the clocks while the tree is
+  built, then gives each a `buf_1` leaf of its own, and the balance stops
+  with an error when a register clock pin of `clk` is in no branch (R27 in
+  the design review).
+- `constraints/shift.sdc` holds only `test_mode` at 1, so the shift mode
+  times `scan_en` to every `SCE` pin, with shift entry, exit and capture at
+  20 MHz.
+- `views/djc_top_spares.csv` (the spare map, a rebuilt view) and
+  `scripts/check_spares.tcl`, in CI on the placed design and in the final
+  checks on the routed one. The clock figures now fail above 0.35 ns of
+  `clk` skew.
+
+| figure | release 1.3 (c9, c8) | release 1.4 (c11, c10) |
+|---|---|---|
+| power on the workload | 24.371 mW | 24.965 mW |
+| clock / sequential / combinational / SRAM | 8.224 / 9.635 / 3.693 / 2.819 mW | 8.698 / 9.633 / 3.815 / 2.819 mW |
+| setup, slow corner | +0.291 ns | +0.279 ns |
+| hold, fast corner | +0.045 ns | +0.048 ns |
+| `clk` mean / skew, slow | 2.228 / 0.296 ns | 2.322 / 0.289 ns |
+| logic / placed cells | 33,303 / 45,500 | 33,303 / 46,895 |
+| cell area, utilization | 738,049 um2, 61.2% | 760,041 um2, 62.7% |
+| wire length | 2.209 m | 2.249 m |
+| IR drop | 0.071% | 0.074% |
+| scan flip-flops | 5,247 | 5,359 |
+| view check | within 12.8 ps | within 11.3 ps |
+
+The spares add 0.59 mW, 0.47 mW of it in the clock network: the spare
+gates' clock pins and their leaves, and the 40 balance cells more than
+release 1.3's tree needed. The run record is
+[runs/release-1.4.rst](runs/release-1.4.rst).
+
+Open, none of which misses a target:
+
+- The spare leaves are `buf_1`, where the release plan asks for `buf_4`.
+  With `buf_4` leaves (run r9) the block drew 25.107 mW and 8.852 mW of
+  clock, over both goals. `buf_1` balance cells to pay for them (r10, c10a)
+  missed the skew limit (0.388 and 0.416 ns), and `buf_4` latency chains
+  (r11) cost more tree power than they saved.
+- Power is 0.035 mW and clock power 0.102 mW under their goals.
+- The timer holds a clock gate's output at 0 when `GATE` is constant, even
+  with `SCE` at 1, so the shift mode and the flow open the spare gates by
+  case analysis on `GATE`. This also times the spare flip-flops as clocked in
+  capture, where they stand still.
+- The spare branches are not balanced: the spare flip-flops' clock arrives
+  1.274 to 2.588 ns at the slow corner (run q1), against 2.175 to 2.464 ns
+  at the registers. A later change that uses one must time its paths. No
+  check holds their arrival.
+- The metal-only change procedure of the integration notes has not been
+  tried on this layout, and no antenna check of a later change was run.
+- `make proofs` was not run for this release; the RTL is release 1.3's.
+- From release 1.3: `formal/moment/run.sh` fails on three time-outs, four
+  review survivors and nine of seeds 8 to 10 stay unanswered, there is no
+  scan test-pattern set, the bench's SRAM model checks pin order at zero
+  delay only, density was not checked, and hold has 0.048 ns to spare at
+  the fast corner. The scan enable is now timed.
+
+Nothing stands in `signoff/pending` or `tb/pending`.
 
 ## Release 1.3
 
@@ -205,8 +289,8 @@ The test command is `make ci`. It runs the model's unit tests, checks that the
 bench vectors are current, runs `signoff run --only
 lock,design,bench,coverage,mutants`, takes the flow through placement, runs
 `signoff run --early` on the placed database, and runs the project's own
-checks (floorplan and scan rules, register fanout, scan shift, four-state
-simulation).
+checks (floorplan and scan rules, register fanout, spare rules, scan shift,
+four-state simulation).
 
 | target | what it does |
 |---|---|
@@ -215,9 +299,13 @@ simulation).
 | `make gds` | ECO on the routed database, fill, final database and GDS |
 | `make views pin-order` | LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC, north-edge pin file |
 | `make views-commit` | copies the LEF, the slow and fast Liberty and the pin file into `views/` |
-| `make check-views clock-figures` | the view check and the clock insertion and skew figures |
+| `make check-views clock-figures` | the view check and the clock insertion and skew figures (fails above 0.35 ns of `clk` skew) |
+| `make spare-map check-spares-final` | the spare map from the final layout, and the spare rules on it (`make check-spares` holds the placed design to them) |
+| `make shift-paths spare-clock` | reports: the worst shift-mode paths, and the spare flip-flops' clock arrival |
+| `make tree-power` | report: the tree cells' power by kind at the tree stage, for comparing attempts before routing |
+| `make spare-picture layout-picture` | `doc/spares.png` and `doc/layout.png` from the final layout |
 | `make proofs` | the equivalence proofs of mutants that no port can see, and of the clock gates (not in CI; about 50 minutes) |
-| `make signoff` | everything above but the proofs, from a clean checkout: the build, `signoff run signoff/djc_top.toml` and the seven final checks |
+| `make signoff` | the build to GDS, views, pin file and spare map, `signoff run signoff/djc_top.toml`, and the eight final checks (floorplan and scan rules, register fanout, spare rules, scan shift, four-state simulation, grid currents, view check, clock figures); not the proofs or the reports |
 
 Each stage writes its database under `build/djc_top/` and reruns only when
 the content of its inputs or settings changes. The thread count is a setting
@@ -234,7 +322,7 @@ different count reruns the flow.
 | `formal/` | the equivalence proofs of mutants, with their models of the clock gate and the SRAM |
 | `constraints/` | `func.sdc` (modes func and load) and `shift.sdc` |
 | `flow/` | the Tcl flow, one script per stage, and its make rules |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and reports |
 | `signoff/` | the sign-off configuration, the locked limits, the generated supply feed points |
 | `views/` | the committed hand-off views, each written by the flow |
 | `doc/` | specification, interface, integration notes, design review |
