@@ -306,7 +306,8 @@ The block holds 56 spare groups for later metal-only changes, on a grid of
 10 columns by 6 rows over the core (about 176 um by 143 um apart). The grid
 points that fall on an SRAM pair or its halo are dropped, and one group stands
 at the inner corner of each SRAM pair at the north edge. Every standard cell
-lies within 120 um of a group. Each group holds 21 cells:
+lies within 120 um of a group (92.08 um at worst in run c10). Each group
+holds 21 cells:
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +327,7 @@ lies within 120 um of a group. Each group holds 21 cells:
    * - 1 ``antennanp``
      - antenna repair of the change's new nets
    * - 4 ``tielo``, 1 ``tiehi``
-     - the held inputs, at most 7 pins on one tie cell
+     - the held inputs, at most 7 pins on one tie cell (run c10)
 
 Every logic input, both ``D`` pins and the gate's ``GATE`` pin are tied low,
 and both ``RESET_B`` pins high. The gate's ``SCE`` pin takes ``scan_en`` and its

@@ -87,15 +87,16 @@ order, outline, floorplan, grid and abstract. It adds spare cells, so that a
 later change can be made in the metal and via layers alone, and times the
 scan enable. What changed:
 
-- A spare stage after global placement (`flow/spares.tcl`) puts 56 groups
-  of 21 cells on a 10 by 6 grid over the core, less the points on the SRAM
-  pairs, plus one group at each pair's inner corner. Each group holds 2
-  `inv_2`, 2 `nand2_2`, 2 `nor2_2`, `a21oi_2`, `o21ai_1`, `xor2_1`,
-  `xnor2_1`, `mux2_2`, `buf_4`, two `sdfrbpq_1` behind an `slgcp_1`, an
-  `antennanp`, and 4 `tielo` and a `tiehi` with at most 7 pins each. The
-  read registers under the SRAM data pins are held FIRM while the stage
-  legalizes. The combinational spares and ties are dont_touch, and the
-  ECO's downsizing leaves every spare at its size.
+- A spare stage after global placement (`flow/spares.tcl`) puts 56 groups of
+  21 cells (1,176 cells, 19,305 um2 in run c10) on a 10 by 6 grid over the
+  core, less the points on the SRAM pairs, plus one group at each pair's
+  inner corner. Each group holds 2 `inv_2`, 2 `nand2_2`, 2 `nor2_2`,
+  `a21oi_2`, `o21ai_1`, `xor2_1`, `xnor2_1`, `mux2_2`, `buf_4`, two
+  `sdfrbpq_1` behind an `slgcp_1`, an `antennanp`, and 4 `tielo` and a
+  `tiehi` with at most 7 pins each (c10). The read registers under the SRAM
+  data pins are held FIRM while the stage legalizes. The combinational
+  spares and ties are dont_touch, and the ECO's downsizing leaves every
+  spare at its size.
 - Each spare gate's `GATE` is tied low and its `SCE` takes `scan_en`; the
   spare flip-flops have `D` low and `RESET_B` high and are stitched into the
   chains of their domain (groups 05 and 06 on `cfg_clk`).
@@ -137,7 +138,7 @@ Open, none of which misses a target:
   clock, over both goals. `buf_1` balance cells to pay for them (r10, c10a)
   missed the skew limit (0.388 and 0.416 ns), and `buf_4` latency chains
   (r11) cost more tree power than they saved.
-- Power is 0.035 mW and clock power 0.102 mW under their goals.
+- Power is 0.035 mW and clock power 0.102 mW under their goals (c11).
 - The timer holds a clock gate's output at 0 when `GATE` is constant, even
   with `SCE` at 1, so the shift mode and the flow open the spare gates by
   case analysis on `GATE`. This also times the spare flip-flops as clocked in
@@ -152,8 +153,8 @@ Open, none of which misses a target:
 - From release 1.3: `formal/moment/run.sh` fails on three time-outs, four
   review survivors and nine of seeds 8 to 10 stay unanswered, there is no
   scan test-pattern set, the bench's SRAM model checks pin order at zero
-  delay only, density was not checked, and hold has 0.048 ns to spare at
-  the fast corner. The scan enable is now timed.
+  delay only, density was not checked (c11), and hold has 0.048 ns to spare
+  at the fast corner (c11). The scan enable is now timed.
 
 Nothing stands in `signoff/pending` or `tb/pending`.
 
