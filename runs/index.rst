@@ -12,10 +12,10 @@ x give the flow's own timing, and rows s and c sign-off's. Rows e are the ECO
 runs of release 1.1, with the flow's own timing. Rows m are mutant draws and
 rows f runs of ``make proofs``. Row b is a power breakdown, and rows a the
 runs of release 1.3's power measures, each judged by sign-off's power and
-timing checks alone. Row g is a fault run, and row q a report on a finished
-build. Rows r9 to c11 and q1 are release 1.4's. From run p7 on the flow
-extracts and times its corners as sign-off does. Release 1.2 changed the RTL
-once more, to release 1.1's function, which the lock holds.
+timing checks alone. Row g is a fault run, and rows q reports on finished
+builds. Rows r9 to c11, r11 to s13, q1 and q2 are release 1.4's. From run p7 on
+the flow extracts and times its corners as sign-off does. Release 1.2 changed
+the RTL once more, to release 1.1's function, which the lock holds.
 
 The RTL is frozen from run s1 on: a later RTL change needs a reason from a
 report, a review or a failing test, named in its commit. Two changes came
@@ -689,6 +689,56 @@ reset of the signals that reach the SRAM pins.
    * - q1
      - 8
      - scripts/spare_clock.tcl on c10's final layout: spare flip-flops clocked 1.274 to 2.588 ns (slow), registers 2.175 to 2.464 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.4: spare cells and the scan enable timed <release-1.4.rst>`_
+   * - r12
+     - 8
+     - from c10's placement: buf_4 spare leaves, every buf_8 that drives registers alone made buf_4 (683); tree stage to final layout
+     - +0.126
+     -
+     - +0.037
+     -
+     -
+     -
+     - `Release 1.4: spare cells and the scan enable timed <release-1.4.rst>`_
+   * - s12
+     - 8
+     - sign-off's power, slack, electrical and clocks on r12: 24.368 mW, clock 8.142 mW; clocks failed (slew 160 ps at 12 pins, typical corner); clk skew 0.436 ns
+     - +0.126
+     -
+     - +0.037
+     -
+     -
+     -
+     - `Release 1.4: spare cells and the scan enable timed <release-1.4.rst>`_
+   * - r13
+     - 8
+     - as r12, but 310 of 683 leaves made buf_4, the rest kept buf_8 where slew would pass 0.095 ns (runs/patches/r13-leaf-buf4.diff)
+     - +0.163
+     -
+     - +0.048
+     -
+     -
+     -
+     - `Release 1.4: spare cells and the scan enable timed <release-1.4.rst>`_
+   * - s13
+     - 8
+     - sign-off's power, slack, electrical and clocks on r13: all passed; 24.843 mW, clock 8.613 mW; clk skew 0.374 ns, over 0.35; not released
+     - +0.163
+     -
+     - +0.048
+     -
+     -
+     -
+     - `Release 1.4: spare cells and the scan enable timed <release-1.4.rst>`_
+   * - q2
+     - 8
+     - scripts/branch_means.tcl on c10 and r13, tree stage and final layout: branch means move -0.19 to -0.01 ns from estimate to extraction
      -
      -
      -

@@ -161,6 +161,18 @@ Power and skew attempts
      -
      -
      -
+   * - r12, s12
+     - c10's placement; ``buf_4`` spare leaves, and every ``buf_8`` that
+       drives registers alone made ``buf_4``
+     - 24.368
+     - 8.142
+     - 0.436
+   * - r13, s13
+     - as r12, but a leaf keeps ``buf_8`` where its slew would exceed
+       0.095 ns
+     - 24.843
+     - 8.613
+     - 0.374
 
 In r9 the 56 ``buf_4`` spare leaves took 0.298 mW and the 116 ``buf_4``
 balance cells 0.630 mW. ``buf_1`` balance cells (0.352 mW for 147) met both
@@ -205,6 +217,40 @@ cells' power at the tree stage with the flow's default activity, gave:
      - 1.829 mW
 
 That is 0.146 mW more, so r11 was stopped at the tree stage and not routed.
+
+Runs r12 and r13 looked below the clock gates instead. There the H-tree
+often ends on the tree builder's own ``buf_8``: in c10's final layout 657
+``buf_8`` cells drive registers alone, most of them 4 to 8 clock pins, the
+load that the clustered leaves carry on a ``buf_4``. Both runs rebuilt from
+c10's placement (tree stage to final layout, then sign-off's power, slack,
+electrical and clock checks, and the clock figures), with ``buf_4`` spare
+leaves. The change is kept in ``runs/patches/r13-leaf-buf4.diff``.
+
+* r12 made all 683 such cells ``buf_4``. Power fell to 24.368 mW and the
+  clock to 8.142 mW, with the ``buf_4`` spare leaves. But the widest leaves
+  read 0.25 ns of slew, sign-off's clock check failed (160 ps against 150
+  ps at 12 clock pins, typical corner), ``clk`` skew was 0.436 ns and setup
+  +0.126 ns (s12).
+* r13 kept ``buf_8`` wherever the ``buf_4`` leaf's slew at the slow corner
+  exceeded 0.095 ns, the leaves' target: 310 of 683 cells became ``buf_4``.
+  s13 passed the clock, electrical and slack checks (setup +0.163 ns, hold
+  +0.048 ns) and drew 24.843 mW, 8.613 mW of clock, with ``buf_4`` spare
+  leaves. ``clk`` skew was 0.374 ns, over the limit of 0.35 ns.
+
+In r13 the latest registers are those of the ungated register branch (294
+registers). ``scripts/branch_means.tcl`` (run q2) gives each branch's mean
+late arrival at the slow corner, by placement estimate at the tree stage and
+extracted on the final layout. The register branch stood at 2.578 ns by the
+estimate, 0.037 ns past the balance target of 2.541 ns, after a second
+``buf_4`` had gone in for a gap of about 0.09 ns; extracted, it was 2.546 ns,
+against 2.412 ns in c10, where it had one cell. From estimate to extraction
+the branches move by -0.190 to -0.008 ns (c10) and -0.158 to -0.013 ns
+(r13), median -0.06 ns, the largest branch, ``moment.pipeline_gate`` with 910
+registers, moving most in both. The balance works from estimates alone, so its error stays in the
+final skew. Balancing again on the routed, extracted layout would remove it,
+and is left for a later release; with it, r13's leaves would give the
+``buf_4`` spare leaves about 0.16 mW of power margin. Release 1.4 stays on
+c10.
 
 Shift mode with ``scan_en`` free
 ================================
@@ -363,10 +409,13 @@ What failed or went unchecked
 
 * Runs r10 and c10a missed the skew limit (0.388 and 0.416 ns), r9 the
   power goals (25.107 and 8.852 mW). None of them is released.
-* The spare leaves are ``buf_1``, not the plan's ``buf_4``. Three attempts
+* The spare leaves are ``buf_1``, not the plan's ``buf_4``. Five attempts
   to afford ``buf_4`` leaves missed: r9 (power goals), r10 and c10a (skew
   limit, with ``buf_1`` balance cells), r11 (more tree power at the tree
-  stage).
+  stage), r12 (clock slew and skew) and r13 (skew 0.374 ns, with both power
+  goals met).
+* The tree's balance works from placement estimates, which differ from the
+  extracted branch means by up to 0.19 ns (c10, r13).
 * The spare flip-flops are clocked up to 1.05 ns before the registers' mean
   at the slow corner (q1). No check holds their arrival.
 * The spare gates are opened by case analysis in the shift mode, because

@@ -137,7 +137,12 @@ Open, none of which misses a target:
   With `buf_4` leaves (run r9) the block drew 25.107 mW and 8.852 mW of
   clock, over both goals. `buf_1` balance cells to pay for them (r10, c10a)
   missed the skew limit (0.388 and 0.416 ns), and `buf_4` latency chains
-  (r11) cost more tree power than they saved.
+  (r11) cost more tree power than they saved. `buf_4` in place of the
+  `buf_8` cells that drive registers alone below the clock gates (r13, s13)
+  met both power goals with `buf_4` spare leaves (24.843 and 8.613 mW), but
+  gave 0.374 ns of skew: the balance works from placement estimates, which
+  differ from the extracted branch means by up to 0.19 ns (run q2).
+  Balancing again on the routed layout is left for a later release.
 - Power is 0.035 mW and clock power 0.102 mW under their goals (c11).
 - The timer holds a clock gate's output at 0 when `GATE` is constant, even
   with `SCE` at 1, so the shift mode and the flow open the spare gates by
@@ -303,7 +308,7 @@ four-state simulation).
 | `make check-views clock-figures` | the view check and the clock insertion and skew figures (fails above 0.35 ns of `clk` skew) |
 | `make spare-map check-spares-final` | the spare map from the final layout, and the spare rules on it (`make check-spares` holds the placed design to them) |
 | `make shift-paths spare-clock` | reports: the worst shift-mode paths, and the spare flip-flops' clock arrival |
-| `make tree-power` | report: the tree cells' power by kind at the tree stage, for comparing attempts before routing |
+| `make tree-power branch-means` | reports: the tree cells' power by kind at the tree stage, for comparing attempts before routing, and each `clk` branch's mean arrival by estimate and extracted |
 | `make spare-picture layout-picture` | `doc/spares.png` and `doc/layout.png` from the final layout |
 | `make proofs` | the equivalence proofs of mutants that no port can see, and of the clock gates (not in CI; about 50 minutes) |
 | `make signoff` | the build to GDS, views, pin file and spare map, `signoff run signoff/djc_top.toml`, and the eight final checks (floorplan and scan rules, register fanout, spare rules, scan shift, four-state simulation, grid currents, view check, clock figures); not the proofs or the reports |
