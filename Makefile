@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAMP := tclsh flow/stamp.tcl
 SETUP := flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn place spares repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources pin-order spare-map signoff final-checks check-spares check-spares-final scan-shift-final check-em proofs clean FORCE
+.PHONY: all synth floorplan scan pdn place spares repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources pin-order spare-map signoff signoff-base final-checks check-spares check-spares-final scan-shift-final check-em proofs clean FORCE
 
 all: report
 
@@ -169,9 +169,14 @@ proofs:
 # on the final database, then the project's own checks on the final layout.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
+# Release 1.5 is then built on release 1.4's final database while release
+# 1.4's sign-off runs, and signed off while release 1.4's checks run.
 signoff: gds views pin-order spare-map $(BUILD_DIR)/power_sources.toml
+	$(MAKE) -j2 -Otarget --no-print-directory signoff-base eco-build
+	$(MAKE) -j2 -Otarget --no-print-directory final-checks signoff-eco
+
+signoff-base:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
-	$(MAKE) final-checks
 
 final-checks:
 	@passed=0; failed=0; \
@@ -195,7 +200,7 @@ check-em: $(BUILD_DIR)/6_final.odb
 # Continuous integration
 # Every step runs even after an earlier one failed, and the last line counts
 # them in the form that CI reads.
-CI_STEPS := ci-model ci-vectors ci-signoff ci-flow ci-early check-floorplan check-fanout check-spares scan-shift fourstate
+CI_STEPS := ci-model ci-vectors ci-signoff ci-eco ci-flow ci-early check-floorplan check-fanout check-spares scan-shift fourstate
 
 ci:
 	@passed=0; failed=0; \
@@ -222,6 +227,7 @@ ci-early: early
 
 include flow/backend.mk
 include flow/views.mk
+include eco/jet_mask.mk
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -610,7 +610,8 @@ reads 0 and ignores writes, without an error.
      - ``CONTROL``
      - RW
      - 0x1
-     - [0] ``LOAD``, 1 selects load mode
+     - [0] ``LOAD``, 1 selects load mode, and [1] ``JET_MASK`` from
+       release 1.5 on (see `Delayed-jet mask`_)
    * - 0x0001
      - ``STATUS``
      - R, write 1 to clear [2:0]
@@ -689,6 +690,15 @@ The count wraps from 0xFFFFFFFF to 0. You take the difference between two
 reads modulo 2^32, and you never need to clear the register. At one word per
 8.316 ns cycle, 2^32 words take 35.7 s, so you must read ``JET_COUNT`` at
 least once every 35 s. A write is meant for a start value or a test preset.
+
+Delayed-jet mask
+----------------
+
+From release 1.5 on, ``CONTROL[1]`` is ``JET_MASK``. While it is 1, bit 39
+(``delayed_jet``) of every frame word is sent as 0, and ``JET_COUNT`` does
+not count the word. Release 1.5's interface specification gives the bit's
+timing and resets. In release 1.4 and earlier, ``CONTROL[1]`` reads 0 and
+ignores writes.
 
 Resets
 ======

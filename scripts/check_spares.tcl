@@ -179,6 +179,53 @@ if {$spare_count == 0} {
 set group_names [lsort [dict keys $groups]]
 puts "spares: $spare_count cells in [llength $group_names] groups"
 
+# Read the used spares from the change's spare map
+# The map's function column names each spare that a metal-only change takes
+# into use. Such a spare is exempt from the tie rules on the pins that the
+# change moved, and every other spare is held to the rules as placed.
+set used [dict create]
+if {[info exists ::env(SPARE_MAP)]} {
+  set spare_map $::env(SPARE_MAP)
+  if {![file readable $spare_map]} {
+    abort "cannot read the spare map $spare_map"
+  }
+  puts "reading used spares from $spare_map"
+  set channel [open $spare_map]
+  set lines [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
+  set lines [lsearch -all -inline -not -glob $lines "#*"]
+  if {[lindex $lines 0] ne "group,instance,cell,x_um,y_um,orientation,clock,function"} {
+    abort "$spare_map has no function column: [lindex $lines 0]"
+  }
+  set listed 0
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line ,]
+    if {[llength $fields] != 8} {
+      abort "$spare_map: cannot parse \"$line\""
+    }
+    lassign $fields group name cell
+    set inst [$block findInst $name]
+    if {![regexp {^spare_g\d\d_} $name] || $inst eq "NULL" || [[$inst getMaster] getName] ne $cell} {
+      abort "$spare_map lists $name as $cell, which $database does not hold"
+    }
+    incr listed
+    if {[lindex $fields 7] ne ""} {
+      dict set used $name [lindex $fields 7]
+    }
+  }
+  if {$listed != $spare_count} {
+    abort "$spare_map lists $listed spares, $database holds $spare_count"
+  }
+  puts "spares: [dict size $used] in use by the map"
+
+  # Find the pins that the change moved on each used spare
+  source [file join [file dirname [info script]] spare_use.tcl]
+  set used_pins [dict create]
+  foreach name [dict keys $used] {
+    dict set used_pins $name [lmap entry [spare_use [$block findInst $name]] {lindex $entry 0}]
+  }
+}
+
 proc spare {group name} {
   global groups
   if {[dict exists $groups $group $name]} {
@@ -241,6 +288,7 @@ set wrong_low {}
 set wrong_high {}
 set open_inputs {}
 set tie_loads {}
+set exempt {}
 foreach group $group_names {
   foreach {name cell} $group_cells {
     set inst [spare $group $name]
@@ -279,12 +327,20 @@ foreach group $group_names {
       if {$polarity eq "low"} {
         incr low_held
         if {![regexp "^spare_g${group}_tielo_\[0-3\]\$" $tie_name] || [[$tie getMaster] getName] ne "sg13g2_tielo"} {
-          lappend wrong_low "[pin_name $iterm] on $tie_name"
+          if {[dict exists $used [$inst getName]] && $pin in [dict get $used_pins [$inst getName]]} {
+            lappend exempt [pin_name $iterm]
+          } else {
+            lappend wrong_low "[pin_name $iterm] on $tie_name"
+          }
         }
       } else {
         incr high_held
         if {$tie_name ne "spare_g${group}_tiehi" || [[$tie getMaster] getName] ne "sg13g2_tiehi"} {
-          lappend wrong_high "[pin_name $iterm] on $tie_name"
+          if {[dict exists $used [$inst getName]] && $pin in [dict get $used_pins [$inst getName]]} {
+            lappend exempt [pin_name $iterm]
+          } else {
+            lappend wrong_high "[pin_name $iterm] on $tie_name"
+          }
         }
       }
     }
@@ -309,8 +365,9 @@ foreach group $group_names {
     lappend tie_loads [list [$inst getName] $loads]
   }
 }
+set note [expr {[info exists spare_map] ? ", [llength $exempt] pins of used spares exempt" : ""}]
 check "low ties" {$wrong_low eq {} && $low_held > 0} \
-  "$low_held low pins, [llength $wrong_low] off their group's tielo cells" $wrong_low
+  "$low_held low pins, [llength $wrong_low] off their group's tielo cells$note" $wrong_low
 check "high ties" {$wrong_high eq {} && $high_held > 0} \
   "$high_held RESET_B pins, [llength $wrong_high] off their group's tiehi cell" $wrong_high
 set over {}
@@ -337,7 +394,8 @@ foreach group $group_names {
     continue
   }
   lassign [pin_source [$gate findITerm GATE]] kind source
-  if {$kind ne "pin" || [[[$source getInst] getMaster] getName] ne "sg13g2_tielo"} {
+  if {($kind ne "pin" || [[[$source getInst] getMaster] getName] ne "sg13g2_tielo")
+      && !([dict exists $used [$gate getName]] && "GATE" in [dict get $used_pins [$gate getName]])} {
     lappend wrong_enable "[$gate getName]/GATE is not tied low"
   }
   lassign [pin_source [$gate findITerm SCE]] kind source inversions
@@ -762,6 +820,29 @@ foreach group $group_names {
 }
 check "keep-outs" {$inside eq {} && $keep_outs ne {}} \
   "[llength $keep_outs] keep-outs (macro halos of $halo um and blocked gaps), [llength $inside] spares inside" $inside
+
+# Check that the map lists every spare in use
+if {[info exists spare_map]} {
+  set unlisted {}
+  set idle {}
+  set in_use 0
+  foreach group $group_names {
+    foreach inst [dict values [dict get $groups $group]] {
+      set use [spare_use $inst]
+      if {$use ne {}} {
+        incr in_use
+      }
+      if {$use ne {} && ![dict exists $used [$inst getName]]} {
+        lappend unlisted "[$inst getName] is in use ([join $use {, }]) but not listed as used in $spare_map"
+      } elseif {$use eq {} && [dict exists $used [$inst getName]]} {
+        lappend idle "[$inst getName] is listed as \"[dict get $used [$inst getName]]\" but is not in use"
+      }
+    }
+  }
+  check "used spares" {$unlisted eq {} && $idle eq {}} \
+    "$in_use spares in use by their connections, [dict size $used] listed as used, [llength $unlisted] unlisted, [llength $idle] idle" \
+    [concat $unlisted $idle]
+}
 
 # Report the verdict
 if {$failures ne {}} {

@@ -67,6 +67,34 @@ proc behind_gate {net} {
   return $result
 }
 
+# Read the used spare flip-flops from the change's spare map
+# A spare flip-flop that a metal-only change takes into use clocks in
+# functional use, so it is counted with the registers.
+set used_flops {}
+if {[info exists ::env(SPARE_MAP)]} {
+  set spare_map $::env(SPARE_MAP)
+  if {![file readable $spare_map]} {
+    fail "cannot read the spare map $spare_map"
+  }
+  set channel [open $spare_map]
+  set lines [lsearch -all -inline -not -glob [split [string trimright [read $channel] "\n"] "\n"] "#*"]
+  close $channel
+  if {[lindex $lines 0] ne "group,instance,cell,x_um,y_um,orientation,clock,function"} {
+    fail "$spare_map has no function column"
+  }
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line ,]
+    if {[llength $fields] != 8} {
+      fail "$spare_map: cannot parse \"$line\""
+    }
+    if {[lindex $fields 7] ne "" && [string match sg13g2_sdf* [lindex $fields 2]]} {
+      lappend used_flops [lindex $fields 1]/CLK
+    }
+  }
+  puts "clock figures $corner: [llength $used_flops] used spare flip-flops in $spare_map"
+}
+set counted_flops {}
+
 # Sort each clock's sinks into registers and SRAM clock pins
 set srams {}
 foreach cell [get_cells -quiet -filter "ref_name == $sram_master" *] {
@@ -99,15 +127,21 @@ foreach clock {clk cfg_clk} {
       lappend reached $name
     } elseif {[string match sg13g2_*lgcp* $master]} {
       continue
-    } elseif {[string match spare_* $name]} {
+    } elseif {[string match spare_* $name] && $name ni $used_flops} {
       # Spare flip-flops stand still in functional use
       continue
+    } elseif {[string match spare_* $name]} {
+      set group registers
+      lappend counted_flops $name
     } elseif {[string match sg13g2_* $master]} {
       set group registers
     } else {
       fail "$clock reaches $name of $master, which is neither a register nor an SRAM"
     }
     set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    if {$name in $counted_flops && abs($arrival) > 1e6} {
+      fail "no $clock edge arrives at used spare flip-flop $name"
+    }
     set gated [behind_gate [[sta::sta_to_db_pin $pin] getNet]]
     lappend groups($group) [list $arrival $gated]
   }
@@ -138,6 +172,14 @@ foreach clock {clk cfg_clk} {
   }
 }
 
+# Every used spare flip-flop must sit on exactly one tree
+foreach name $used_flops {
+  set count [llength [lsearch -all -exact $counted_flops $name]]
+  if {$count != 1} {
+    fail "used spare flip-flop $name is reached by $count clocks"
+  }
+}
+
 # Every SRAM must sit on exactly one tree
 foreach name $srams {
   set count [llength [lsearch -all -exact $reached $name]]
@@ -152,6 +194,9 @@ puts $file "Clock figures at the $corner corner"
 puts $file "Rising-edge arrival at each clock pin in ns, midway between the early and the late"
 puts $file "arrival, counted from the clock port's edge with the port driver of constraints/func.sdc."
 puts $file "The port loads row is that driver's share. Read from $database with $spef."
+if {[info exists spare_map]} {
+  puts $file "The registers rows count the [llength $counted_flops] spare flip-flops that $spare_map marks as used."
+}
 puts $file ""
 puts $file [format "%-8s %-11s %5s %5s %7s %7s %7s %7s" clock sinks pins gated min mean max skew]
 puts $file [join $rows "\n"]

@@ -37,6 +37,13 @@ for path in json.load(open(sys.argv[2]))["files"]:
     print(sys.argv[1] + path[len("rtl"):] if path.startswith("rtl/") else path)
 ' "$rtl_dir" "$design_json") || fail "cannot read the file list in $design_json"
 (( ${#rtl_files[@]} > 0 )) || fail "$design_json lists no RTL"
+
+# Take a netlist in place of the RTL
+# A layout's netlist holds every cell of the design, so it replaces the
+# whole file list.
+if [[ -n ${NETLIST:-} ]]; then
+  rtl_files=("$NETLIST")
+fi
 models=("$sram_dir/RM_IHPSG13_1P_512x16_c2_bm_bist.v" "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
         "$cell_dir/sg13g2_stdcell.v" "$cell_dir/sg13g2_udp.v")
 for path in "${rtl_files[@]}" "${models[@]}" "$bench"; do
@@ -44,7 +51,11 @@ for path in "${rtl_files[@]}" "${models[@]}" "$bench"; do
 done
 rm -rf "$work"
 mkdir -p "$work"
-echo "fourstate: ${#rtl_files[@]} RTL files from $rtl_dir, work in $work"
+if [[ -n ${NETLIST:-} ]]; then
+  echo "fourstate: netlist $NETLIST, work in $work"
+else
+  echo "fourstate: ${#rtl_files[@]} RTL files from $rtl_dir, work in $work"
+fi
 
 # Compile with the kit's SRAM and clock gate models
 # The cell library's specify blocks draw one 'sorry' line per timing arc.
@@ -55,7 +66,7 @@ timeout 300 iverilog -g2012 -DFUNCTIONAL -s djc_fourstate_tb -o "$work/fourstate
   "${rtl_files[@]}" "${models[@]}" "$bench" >"$work/compile.log" 2>&1 || status=$?
 echo "fourstate: $(grep -c 'ifnone with an edge-sensitive path' "$work/compile.log" || true) specify notes from the cell models"
 grep -v 'ifnone with an edge-sensitive path' "$work/compile.log" || true
-(( status == 0 )) || fail "iverilog could not compile the RTL (exit $status)"
+(( status == 0 )) || fail "iverilog could not compile the design (exit $status)"
 [[ -s $work/fourstate.vvp ]] || fail "iverilog wrote no simulation"
 
 # Run the simulation
