@@ -7,8 +7,9 @@ alone, by working concrete cases through it. R1 to R12 come from the first
 review, R13 and R14 from a second review of the plan, R15 to R17 from a
 review of the architecture as built, R18 to R22 from the review of
 release 1.1's delayed-jet counter, made as an ECO, R23 to R26 from the
-review of release 1.3's power plan, and R27 to R31 from the review of
-release 1.4's spare cells and scan-enable timing. Each fix is in the
+review of release 1.3's power plan, R27 to R31 from the review of
+release 1.4's spare cells and scan-enable timing, and R32 to R36 from the
+review of release 1.5's delayed-jet mask, made in metal only. Each fix is in the
 documents "Delayed-jet timing combiner: specification" and "Delayed-jet
 timing combiner: ports and registers", in the form in which it was built.
 
@@ -18,8 +19,10 @@ the placed and the final databases. The sign-off checks named below are
 those of the full sign-off run s3 on the final layout at 8 cones. For R18 to
 R22 they are those of run s5, the sign-off of release 1.1's ECO, and the run
 ``jet_count`` is the one that release 1.1's patch adds to the bench. For R23 to R26 they are
-those of run c8, the release run of release 1.3, and for R27 to R31 those of
-run c10, the release run of release 1.4.
+those of run c8, the release run of release 1.3, for R27 to R31 those of
+run c10, the release run of release 1.4, and for R32 to R36 those of run
+c12, the release run of release 1.5, whose patch adds the bench run
+``jet_mask``.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +361,62 @@ run c10, the release run of release 1.4.
        repair with layer jumpers or the spare diodes.
      - ``scripts/check_spares.tcl`` counts the diode in every group. The
        later change's own antenna check is not run here.
+   * - R32
+     - Release 1.4 leaves every combinational spare's output unconnected.
+       A Via1 that lands on a spare's Metal1 pin counts in sign-off as a new
+       Metal1 shape, and a moved access point as a shape gone, so the frozen
+       check with ``layers = ["Metal1"]`` fails on about ten nets, although
+       the via's enclosure lies inside the pin.
+     - high
+     - Metal1 stays in ``layers``. The 22 nets that add or drop such a via
+       are named in ``frozen.except`` with that reason, and a project check
+       (``scripts/check_metal1.py``) shows that the merged Metal1 layer of
+       release 1.5's GDS equals release 1.4's and that those nets carry no
+       Metal1 wire.
+     - sign-off's frozen check (0 cells added, removed, moved or resized,
+       30 nets rerouted); the Metal1 check in the final checks; the fault
+       ``metal1_shape_added``
+   * - R33
+     - ``perform_write`` has no keep attribute, so synthesis leaves no net
+       of that name and a script that looks it up stops. Rebuilt from kept
+       nets, the write term takes four gates, so the change needs two or
+       three groups.
+     - medium
+     - The write term is rebuilt from ``busy``, ``access_we``,
+       ``table_count[1:0]`` and ``select_control``, in two ``nand2`` and two
+       ``nor2`` cells of group 36. The change takes 11 spares from groups 36,
+       52 and 06.
+     - sign-off's equivalence of the ECO netlist with the resynthesized
+       patched RTL; the ``jet_mask`` run on both netlists
+   * - R34
+     - Groups 05 and 06, nearest the read registers, are on ``cfg_clk``. A
+       mask flip-flop taken there makes the write data and the mask
+       unsynchronized crossings.
+     - medium
+     - The ECO script takes the mask flip-flop from ``clk`` groups only
+       (``spare_g36_flop_0``). Group 06 gives only logic cells and its
+       diode.
+     - sign-off's crossing and equivalence checks
+   * - R35
+     - The clock figures leave out every spare clock pin, so the mask
+       register is never held to the 0.35 ns skew limit. A spare at 2.0 ns
+       against registers at 2.175 to 2.464 ns gives 0.464 ns of skew.
+     - medium
+     - The ECO script chooses the mask flip-flop by its arrival, inside the
+       registers' range widened by the limit less 0.03 ns (2.144 to
+       2.495 ns; ``spare_g36_flop_0`` at 2.421 ns). The clock figures count
+       the spares that the release 1.5 map marks as used.
+     - the clock figures of release 1.5 (5,154 register clock pins, skew
+       within 0.35 ns)
+   * - R36
+     - In capture, ``GATE`` and ``SCE`` are low, so a spare gate is closed
+       and its flip-flops keep their shifted-in value, while the
+       integration notes say they capture 0. In release 1.5 the mask
+       register, its partner, the frame register of bit 39 and
+       ``done_rdata[1]`` capture new terms.
+     - medium
+     - The integration notes correct the release 1.4 sentence, list the
+       four capture changes and tell you to make the patterns again from
+       the release 1.5 netlist.
+     - the scan shift simulation on the ECO netlist; the patterns themselves
+       are not made here
