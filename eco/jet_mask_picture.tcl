@@ -54,10 +54,11 @@ foreach name $names {
 }
 puts "picture: $count used spares and $shown nets highlighted"
 
-# Show the highlights over the cells, without the other wires
+# Show the highlights over the cells, without fill and the other wires
 foreach net {Signal Power Ground Clock} {
   gui::set_display_controls "Nets/$net" visible false
 }
+gui::set_display_controls "Instances/Physical/*" visible false
 set margin [expr {40 * $dbu}]
 set area [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($dbu)}] \
                [expr {([tcl::mathfunc::min {*}$ys] - $margin) / double($dbu)}] \
