@@ -41,8 +41,10 @@ for path in json.load(open(sys.argv[2]))["files"]:
 # Take a netlist in place of the RTL
 # A layout's netlist holds every cell of the design, so it replaces the
 # whole file list.
+defines=()
 if [[ -n ${NETLIST:-} ]]; then
   rtl_files=("$NETLIST")
+  defines=(-DNETLIST)
 fi
 models=("$sram_dir/RM_IHPSG13_1P_512x16_c2_bm_bist.v" "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
         "$cell_dir/sg13g2_stdcell.v" "$cell_dir/sg13g2_udp.v")
@@ -62,7 +64,7 @@ fi
 # They are counted and left out of the listing, because no delay is used.
 echo "fourstate: compiling with iverilog -g2012"
 status=0
-timeout 300 iverilog -g2012 -DFUNCTIONAL -s djc_fourstate_tb -o "$work/fourstate.vvp" \
+timeout 300 iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -s djc_fourstate_tb -o "$work/fourstate.vvp" \
   "${rtl_files[@]}" "${models[@]}" "$bench" >"$work/compile.log" 2>&1 || status=$?
 echo "fourstate: $(grep -c 'ifnone with an edge-sensitive path' "$work/compile.log" || true) specify notes from the cell models"
 grep -v 'ifnone with an edge-sensitive path' "$work/compile.log" || true

@@ -122,9 +122,14 @@ module djc_fourstate_tb;
       if ((^{frame_valid, frame_start}) === 1'bx) begin
         error($sformatf("frame_valid %b, frame_start %b", frame_valid, frame_start));
       end
+      // On a layout's netlist each scan output is the last flip-flop of its
+      // chain, which may be a data register with no reset, so only the RTL's
+      // tied scan outputs are checked.
+`ifndef NETLIST
       if ((^scan_out) === 1'bx) begin
         error($sformatf("scan_out %b", scan_out));
       end
+`endif
       if (frame_valid === 1'b0 && frame_data !== '0) begin
         error($sformatf("frame_data %h while frame_valid is low", frame_data));
       end
