@@ -374,8 +374,10 @@ c12, the release run of release 1.5, whose patch adds the bench run
        release 1.5's GDS equals release 1.4's and that those nets carry no
        Metal1 wire.
      - sign-off's frozen check (0 cells added, removed, moved or resized,
-       30 nets rerouted); the Metal1 check in the final checks; the fault
-       ``metal1_shape_added``
+       30 nets rerouted). The Metal1 check fails: 14 slivers, 0.1419 um2 in
+       all, where the router's Via1 enclosures stand out of pins, so the
+       fault ``metal1_shape_added`` cannot be judged either. Both stand in
+       ``signoff/pending``.
    * - R33
      - ``perform_write`` has no keep attribute, so synthesis leaves no net
        of that name and a script that looks it up stops. Rebuilt from kept

@@ -289,9 +289,11 @@ simulation through every chain of the final layout):
 
 The chains hold 5,359 flip-flops in all, against 5,247 in release 1.3. Of
 them, 108 spares are on chains 0 to 6 and 4 on chain 7. Update the chip's
-shift counts to these lengths. A spare flip-flop shifts like any other and
-captures 0 from its tied ``D`` pin, so your patterns must expect 0 there
-after a capture.
+shift counts to these lengths. A spare flip-flop shifts like any other. In
+capture, ``GATE`` and ``SCE`` of its gate are both low, so the gate is closed
+and the flip-flop keeps the value shifted into it, which your patterns must
+expect there after a capture. Release 1.5 changes the capture of four
+flip-flops (section "Release 1.5").
 
 The shift mode times ``scan_en`` like the other scan inputs, with 20% of the
 50 ns shift period counted from the mean clock arrival, to every ``SCE`` pin
@@ -372,6 +374,11 @@ stands under a blockage that covers its pins.
    adds diodes, which are base-layer cells, so repair antennas with layer
    jumpers (``repair_antennas -jumper_only``) or with the spare diodes of the
    groups that you use.
+#. Check the Metal1 mask. The router may place a Via1 whose Metal1
+   enclosure stands out of its pin, and a net that is routed again may move
+   or drop such a via, so the Metal1 mask changes although no wire is drawn
+   on Metal1. Release 1.5 changed it in 14 slivers this way (its run
+   record), which ``scripts/check_metal1.py`` finds.
 #. Sign the change off as a new release, with the frozen base layers and the
    antenna check.
 
@@ -494,11 +501,77 @@ models and longer scan chains. Figures are from runs c10 and c11.
      - compute chains of 736 or 737 flip-flops, configuration chain of 94;
        5,247 in all
      - compute chains of 751 or 752 flip-flops, configuration chain of 98;
-       5,359 in all. Update the shift counts; spare flip-flops capture 0.
+       5,359 in all. Update the shift counts; spare flip-flops keep their
+       shifted-in value in capture.
        ``scan_en`` is timed in the shift mode (section "Scan").
    * - spare cells
      - none
      - 56 groups of 21 cells; map in ``views/djc_top_spares.csv`` (section
        "Spare cells")
+
+Release 1.5
+-----------
+
+Release 1.5 adds ``CONTROL[1]`` ``JET_MASK`` (interface specification of
+release 1.5, section "Delayed-jet mask") as a metal-only change on release
+1.4. It is meant to be taken as new Via1 to Metal5 masks on release 1.4's base
+layers, with active, poly, implants, contacts, Metal1, TopMetal1 and
+TopMetal2 as in release 1.4. The cells and their places are release 1.4's,
+but the Metal1 mask is not quite: it differs in 14 slivers of 0.001 to 0.028
+um2 where Via1 enclosures stand out of pins (0.1419 um2 in all, run c12x).
+Until that is fixed, a chip whose Metal1 mask was made from release 1.4
+needs a new Metal1 mask as well to take release 1.5 exactly as signed off. The abstract, pins, pin file,
+grid and scan chain lengths are release 1.4's. The timing models and the
+spare map are new, in ``views/release_1.5/``, and ``make`` builds the
+netlist, SPEF and SDC under ``build/djc_top_jet_mask/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 1.4
+     - release 1.5
+   * - base layers (up to Metal1), cells and places
+     - as built
+     - cells and places unchanged: 0 cells added, removed, moved or resized
+       (run c13); Metal1 changed in 14 slivers at Via1 sites (Metal1 check,
+       run c12x)
+   * - Via1 to Metal5
+     - as built
+     - 30 nets routed again
+   * - abstract (LEF), pin file
+     - release 1.0's, byte for byte
+     - unchanged (sign-off's rebuilt check)
+   * - timing models
+     - ``views/``
+     - ``views/release_1.5/``, within 11.2 ps of the flat timing (run c12x)
+   * - power on the workload
+     - 24.965 mW, clock network 8.698 mW
+     - 24.966 mW, clock network 8.700 mW (run c13)
+   * - spare cells
+     - 56 groups, none used
+     - 11 spares of groups 36, 52 and 06 used; map in
+       ``views/release_1.5/djc_top_spares.csv`` with a function column
+   * - scan
+     - 8 chains, 5,359 flip-flops
+     - unchanged lengths; the capture of four flip-flops changes
+
+The change alters what four flip-flops capture, so the release 1.4 patterns
+miscompare there. Make the chip's scan patterns again from the release 1.5
+netlist. The four are:
+
+* The mask register ``spare_g36_flop_0`` captures ``regs.access_data[1]``
+  when the write term is 1, because its gate then opens, and ``rst_n``
+  clears it in test mode as well.
+* Its partner ``spare_g36_flop_1`` captures 0 from its tied ``D`` whenever
+  the gate opens.
+* ``moment.frame_data_out[39]`` captures the masked term, 0 while the mask
+  register holds 1.
+* ``regs.done_rdata[1]`` captures the mask while ``select_control`` and
+  ``return_data`` are 1.
+
+In shift, the gate of group 36 opens on ``scan_en`` as before, and the
+shift mode's case analysis holds its ``GATE`` open as for every spare gate.
 
 Each release is built from its own commit, as the table of releases in the README gives.

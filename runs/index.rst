@@ -13,7 +13,7 @@ runs of release 1.1, with the flow's own timing. Rows m are mutant draws and
 rows f runs of ``make proofs``. Row b is a power breakdown, and rows a the
 runs of release 1.3's power measures, each judged by sign-off's power and
 timing checks alone. Row g is a fault run, and rows q reports on finished
-builds. Rows r9 to c11, r11 to s13, q1 and q2 are release 1.4's. From run p7 on
+builds. Rows r9 to c11, r11 to s13, q1 and q2 are release 1.4's, and rows b15 to c12x release 1.5's. From run p7 on
 the flow extracts and times its corners as sign-off does. Release 1.2 changed
 the RTL once more, to release 1.1's function, which the lock holds.
 
@@ -746,3 +746,123 @@ reset of the signals that reach the SRAM pins.
      -
      -
      - `Release 1.4: spare cells and the scan enable timed <release-1.4.rst>`_
+   * - b15
+     - 8
+     - rebuild of release 1.4 from commit 5087c38's flow in a working build on a new machine; LEF, pin file and spare map equal to views/ byte for byte
+     - +0.279
+     -
+     - +0.048
+     -
+     - 0
+     - 760,041
+     - `Release 1.5: the delayed-jet mask, a metal-only change <release-1.5.rst>`_
+   * - e0
+     - 8
+     - eco/jet_mask.tcl, first routed run: 1 antenna violation on the mask net left by jumper repair; stopped
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 1.5: the delayed-jet mask, a metal-only change <release-1.5.rst>`_
+   * - e1
+     - 8
+     - eco/jet_mask.tcl with the spare diode repair: 11 spares used, 28 nets routed again, 0 markers; sign-off's frozen, equiv, slack, clocks, power and electrical: all passed but frozen (Metal1, 22 nets with no exception); 24.966 mW, clock 8.700 mW, 30 nets rerouted
+     - +0.279
+     -
+     - +0.048
+     -
+     - 0
+     - 760,041
+     - `Release 1.5: the delayed-jet mask, a metal-only change <release-1.5.rst>`_
+   * - e3
+     - 8
+     - sign-off's frozen with a first exception list: 3 names matched no change, 2 tie nets missing; list corrected to 22
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.5: the delayed-jet mask, a metal-only change <release-1.5.rst>`_
+   * - e6
+     - 8
+     - eco/jet_mask.tcl with a via-in-pin rule on Metal1 in detailed routing: no access point for nand4_1 pins (DRT-0073); stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.5: the delayed-jet mask, a metal-only change <release-1.5.rst>`_
+   * - e7
+     - 8
+     - eco/jet_mask.tcl keeping the wires of the 8 nets that only gain pins: the router routed them again, the same 14 Metal1 slivers as e1
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Release 1.5: the delayed-jet mask, a metal-only change <release-1.5.rst>`_
+   * - e4
+     - 8
+     - full sign-off of release 1.5 on e1's rebuilt database in the working build
+     - +0.279
+     -
+     - +0.048
+     -
+     - 0
+     - 760,041
+     - `Release 1.5: the delayed-jet mask, a metal-only change <release-1.5.rst>`_
+   * - e5
+     - 8
+     - sign-off record of release 1.5 (runs/signoff.csv rows djc_top_jet_mask), on e4's build
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.5: the delayed-jet mask, a metal-only change <release-1.5.rst>`_
+   * - p1
+     - 8
+     - make eco-paths on the working build: the change's paths at both corners, worst setup +2.478 ns, worst hold +0.071 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.5: the delayed-jet mask, a metal-only change <release-1.5.rst>`_
+   * - c12
+     - 8
+     - make signoff in a fresh clone of 52d2420, pulled to ced83ad before the change's steps: release 1.4 SIGNOFF PASS (32 checks, record 19 of 19), eight final checks passed; the change rebuilt with a DEF equal to e1's
+     - +0.279
+     -
+     - +0.048
+     -
+     - 0
+     - 760,041
+     - `Release 1.5: the delayed-jet mask, a metal-only change <release-1.5.rst>`_
+   * - c13
+     - 8
+     - signoff --release of release 1.5 on c12's build: 32 checks passed, SIGNOFF FAIL on the open fault metal1_shape_added; 24.966 mW, clock 8.700 mW, 0 cells changed, 30 nets rerouted
+     - +0.279
+     -
+     - +0.048
+     -
+     - 0
+     - 760,041
+     - `Release 1.5: the delayed-jet mask, a metal-only change <release-1.5.rst>`_
+   * - c12x
+     - 8
+     - the change's nine final checks in c12's build: eight passed, the Metal1 check failed (0.1419 um2 in 14 slivers); clk skew 0.289 ns with the mask register
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.5: the delayed-jet mask, a metal-only change <release-1.5.rst>`_

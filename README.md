@@ -7,7 +7,8 @@ through per-lane SRAM tables, sums their energy moments into eight cones over
 each 25 ns bunch crossing, ranks the three most energetic cones, computes their
 mean time and time variance, applies pileup-dependent thresholds, and returns
 one frame of three 48-bit words per crossing. A register, `JET_COUNT`, counts
-the frame words sent with the delayed-jet flag set. The block is hardened as
+the frame words sent with the delayed-jet flag set, and from release 1.5 on a
+control bit, `JET_MASK`, sends that flag as 0 for the whole region. The block is hardened as
 one flat level on IHP SG13G2 at 120.24 MHz, with four RM_IHPSG13_1P_512x16
 SRAMs.
 
@@ -19,7 +20,10 @@ and scan pins are on the south edge. The vertical lines are the TopMetal1
 supply straps. The picture is `doc/layout.png`, written by `make
 layout-picture` from release 1.4's final layout (run c10).
 [doc/spares.png](doc/spares.png) marks the 56 spare-cell groups on the same
-layout (`make spare-picture`).
+layout (`make spare-picture`), and
+[doc/jet_mask_spares.png](doc/jet_mask_spares.png) shows the spares and
+wires of release 1.5's change (`make eco-picture`). Release 1.5's layout
+differs from release 1.4's only in those wires.
 
 ## Releases
 
@@ -30,13 +34,122 @@ layout (`make spare-picture`).
 | 1.2 | 1474658 | release 1.1's function in the RTL, rebuilt from RTL to GDS with release 1.0's floorplan, pin order, grid, clock plan and scripts, and a stronger bench | `make signoff` in a clean clone of 1474658 ([runs/release-1.2.rst](runs/release-1.2.rst)); its records, the moment-unit proofs and the documents followed in later commits |
 | 1.3 | ce8f02c | release 1.2's function at 57% of its power: clock gates on each cone's XB pair and on `JET_COUNT`, a clock tree of `buf_4` leaves under a `buf_8` trunk, and downsizing in the ECO stage, with release 1.0's floorplan, pin order, grid and abstract | `make signoff` in a clean clone of ce8f02c ([runs/release-1.3.rst](runs/release-1.3.rst)); its sign-off figures, records and documents followed in later commits |
 | 1.4 | c6b6853 | release 1.3 with 56 spare-cell groups for metal-only changes and `scan_en` timed in the shift mode; 24.965 mW, setup +0.279 ns, hold +0.048 ns, `clk` skew 0.289 ns (runs c10, c11) | `make signoff` in a clean clone of c6b6853, with the record and views of bab35dc ([runs/release-1.4.rst](runs/release-1.4.rst)); its records, documents and two report scripts followed in later commits |
+| 1.5 | 52d2420 (ced83ad) | `CONTROL[1]` `JET_MASK` as a metal-only change on release 1.4's final database: 11 spares rewired, no cell added, removed, moved or resized, Via1 to Metal5 changed; 24.966 mW, setup +0.279 ns, hold +0.048 ns, `clk` skew 0.289 ns with the mask register (runs c12, c13); the Metal1 mask changes in 14 slivers (open) | `make signoff` in a clean clone of 52d2420, pulled to ced83ad before any step of the change, which builds release 1.4, signs it off, and then makes and signs off the change ([runs/release-1.5.rst](runs/release-1.5.rst)); its records and documents followed in later commits |
 
 Each clone must sit beside the locked files of its own time: the lock check
 of release 1.0 or 1.1 fails against release 1.2's locked RTL, which holds the
-counter. The abstract `views/djc_top.lef` is the same file in all five
+counter. The abstract `views/djc_top.lef` is the same file in all six
 releases, so the chip's floorplan takes any of them unchanged. Release 1.4
 changes the scan chain lengths, so the chip's scan test must take its new
-shift counts (integration notes, section "Scan").
+shift counts (integration notes, section "Scan"). Release 1.5 keeps them,
+but changes what four flip-flops capture, so the chip's scan patterns must
+be made again from its netlist (integration notes, section "Release 1.5").
+
+## Targets and results, release 1.5
+
+Release 1.5 is a metal-only change on release 1.4, so every figure of
+release 1.4's layout that the change does not touch stays as in the next
+section. Figures are from run c13, `signoff run
+signoff/djc_top_jet_mask.toml --release` on the build of run c12, unless
+another run is named. Run c12 was `make signoff` in a fresh clone of commit
+52d2420, pulled to ced83ad before any step of the change, beside the locked
+files, on 8 threads with an empty build folder:
+it rebuilt release 1.4 and signed it off, made the change, and signed it
+off. Release 1.4 gave SIGNOFF PASS again (32 checks, record 19 of 19,
+faults 11 of 11) and passed its eight final checks. Run c13 passed 32 checks
+on the change, frozen, equivalence, DRC, LVS, goals 13 of 13 and record
+included, but gave SIGNOFF FAIL: the fault `metal1_shape_added` is open,
+because the Metal1 check already fails on the clean layout. **Release 1.5 is
+therefore not signed off.** The change's nine final checks were run in c12's
+build by their make targets while c12's own sign-off step of the change was
+still running (run c12x): eight passed and the Metal1 check failed.
+
+| target (requirements, release plan) | limit | measured | run |
+|---|---|---|---|
+| cells added, removed, moved, resized (goals) | 0 | 0, 0, 0, 0 | c13 |
+| base layers, placement, pins, outline, clock tree (`[frozen]`) | unchanged | unchanged; Metal1 changed only by the 22 nets' Via1, as listed | c13 |
+| Metal1 mask (`scripts/check_metal1.py`) | merged Metal1 equal to release 1.4's | **not met**: 0.1419 um2 in 14 slivers where Via1 enclosures stand out of pins (`signoff/pending`) | c12x |
+| nets routed again (goal) | at most 84, from the patch | 30 | c13 |
+| setup, slow corner (goal `setup_slack_ns`) | at least +0.10 ns | +0.279 ns, func and load | c13 |
+| hold at the slow and fast corners | no negative slack, in every mode | +0.168 ns slow, +0.048 ns fast, in func, load and shift | c13 |
+| the change's own paths | setup and hold met at both corners | setup +2.478 ns, hold +0.071 ns at worst | `make eco-paths`, p1 |
+| power on the workload (goal `power_mw`) | at most 25.0 mW | 24.966 mW | c13 |
+| clock network power (goal `clock_power_mw`) | at most 8.8 mW | 8.700 mW | c13 |
+| `clk` skew at the slow corner, the mask register counted | at most 0.35 ns | 0.289 ns over 5,154 register clock pins, the mask register among them | `scripts/clock_figures.tcl`, c12x |
+| mask register clock arrival | inside 2.144 to 2.495 ns (slow) | 2.421 ns (`spare_g36_flop_0`) | c12 (ECO log) |
+| antennas | no violation, repaired in metal only | 1 after routing, repaired with the spare diode of group 06; 0 | c13 |
+| DRC and LVS | no marker, no waiver | 0 markers; LVS clean | c13 |
+| bench, coverage and mutants on the patched RTL | every run; 90%; 85% and 70% | 12 entries (15 runs) pass on the RTL and both netlists; 100% of 749 lines and 199 branches; 30 of 30, 20 of 20 | c13 |
+| equivalence | the ECO netlist equal to the resynthesized patched RTL | proved | c13 |
+| hand-off views | abstract and pin file equal to release 1.4's; models within 20 ps of the flat timing | LEF and pin file unchanged (rebuilt check); models within 11.2 ps | c13, `scripts/check_views.tcl` in c12x |
+| spare rules | unused groups as in release 1.4; used spares listed in the map | the 56 groups hold to release 1.4's rules; 11 spares in use, 11 listed, 0 unlisted | `scripts/check_spares.tcl`, c12x |
+
+## Release 1.5
+
+Release 1.5 adds `CONTROL[1]` `JET_MASK`. While it is 1, bit 39
+(`delayed_jet`) of every frame word is sent as 0, bits 36 to 38 are sent
+unchanged, and `JET_COUNT` counts the words as sent. It is made on release
+1.4's final database with spare cells alone:
+
+- `eco/jet_mask.patch` holds the change to the RTL, the interface
+  specification, the model, the generator with its `jet_mask` vectors and the
+  bench (run `jet_mask`, chained behind `sparse`). `make` applies it to a copy
+  under `build/djc_top_jet_mask/src` and synthesizes the copy for the
+  equivalence check. None of the release 1.4 vectors writes `CONTROL` with
+  bit 1 set, and every release 1.4 run passes unchanged on the ECO netlist.
+- `eco/jet_mask.tcl` opens release 1.4's final database, takes the mask
+  register `spare_g36_flop_0` from a `clk` group by its clock arrival, builds
+  the write term from kept nets in four gates of group 36, masks frame bit 39
+  with the multiplexer of group 52, adds the mask to read bit 1 with three
+  cells of group 06, routes the 28 changed nets again on Metal2 to Metal5,
+  repairs the one antenna violation with group 06's diode, extracts, and
+  writes the database, DEF, netlist and SPEF. It adds, removes, moves and
+  resizes no cell.
+- `signoff/djc_top_jet_mask.toml` holds release 1.4's limits and goals, the
+  cell and rerouted-net goals, the `[frozen]` table against release 1.4's
+  final database, and four faults: the mask not applied, the mask not
+  cleared by `rst_n`, a used spare missing from the map, and a Metal1 shape
+  added.
+- Own checks on the ECO layout: the Metal1 check, the spare check with the
+  used spares from the release 1.5 map, the clock figures with the mask
+  register counted, and the scan shift, four-state (on the netlist), fanout
+  and view checks. `views/release_1.5/` holds the models, the pin file and
+  the spare map with a function column.
+
+| figure | release 1.4 (c11, c10) | release 1.5 (c13, c12) |
+|---|---|---|
+| power on the workload | 24.965 mW | 24.966 mW |
+| clock network | 8.698 mW | 8.700 mW |
+| setup, slow corner / hold, fast corner | +0.279 / +0.048 ns | SETUP+0.168 ns slow, +0.048 ns fast, in func, load and shift |
+| `clk` mean / skew, slow | 2.322 / 0.289 ns | MEAN0.289 ns over 5,154 register clock pins, the mask register among them |
+| cells | 46,895 placed, 110,121 with fill | unchanged |
+| spares used | 0 | 11 of 1,176 |
+
+The run record is [runs/release-1.5.rst](runs/release-1.5.rst).
+
+Open:
+
+- The Metal1 mask changes in 14 slivers of 0.001 to 0.028 um2 (0.1419 um2
+  in all), so release 1.5 does not meet the plan's "Metal1 mask unchanged"
+  and is not a metal-only change in the strict sense. The router's Via1
+  enclosures stand out of the pins: 9 slivers are added (5 at spare pins, 4
+  at the drivers of 3 existing nets whose vias move when they are routed
+  again) and 5 are removed with old vias. A via-in-pin rule on Metal1
+  left `nand4_1` pins without access, and keeping the wires of nets that
+  only gain pins did not stop the router from routing them again. The item
+  stands in `signoff/pending`. A fix needs vias placed inside the pins, or
+  old vias kept, at those access points.
+- No scan pattern set is made; the chip must make its patterns again.
+- The bench leaves the mask's edge in 911 of the `jet_mask` run's 2,440
+  words to its own port-timing check, and does not run a `CONTROL` write held
+  through `cfg_rst_n` with bit 1 set, or the mask in test mode.
+- Run c12 was cloned from 52d2420 and pulled to ced83ad (the change's
+  record rows in `runs/signoff.csv` and a four-state fix for netlists)
+  before any step of the change ran. Release 1.4's rows are unchanged.
+- c13's mutant draw left two survivors in release 1.4 logic
+  (`rank.entry_copy` with no reset, `valid_m4` stuck at 1 in the moment
+  unit's gate enable); no test was added for them.
+- Release 1.4's open items stand.
 
 ## Targets and results, release 1.4
 
@@ -293,7 +406,9 @@ module, and Python 3.11. The IHP SG13G2 kit is read from
 
 The test command is `make ci`. It runs the model's unit tests, checks that the
 bench vectors are current, runs `signoff run --only
-lock,design,bench,coverage,mutants`, takes the flow through placement, runs
+lock,design,bench,coverage,mutants`, checks release 1.5's patched copy and
+its vectors and runs `signoff run signoff/djc_top_jet_mask.toml --only
+lock,design,bench,mutants` on it, takes the flow through placement, runs
 `signoff run --early` on the placed database, and runs the project's own
 checks (floorplan and scan rules, register fanout, spare rules, scan shift,
 four-state simulation).
@@ -311,7 +426,10 @@ four-state simulation).
 | `make tree-power branch-means` | reports: the tree cells' power by kind at the tree stage, for comparing attempts before routing, and each `clk` branch's mean arrival by estimate and extracted |
 | `make spare-picture layout-picture` | `doc/spares.png` and `doc/layout.png` from the final layout |
 | `make proofs` | the equivalence proofs of mutants that no port can see, and of the clock gates (not in CI; about 50 minutes) |
-| `make signoff` | the build to GDS, views, pin file and spare map, `signoff run signoff/djc_top.toml`, and the eight final checks (floorplan and scan rules, register fanout, spare rules, scan shift, four-state simulation, grid currents, view check, clock figures); not the proofs or the reports |
+| `make eco-build` | release 1.5: the patched copy and its synthesis, the change on release 1.4's final database (`eco/jet_mask.tcl`), its GDS, models, pin file and spare map under `build/djc_top_jet_mask/` |
+| `make eco-views-commit eco-paths eco-picture` | release 1.5: copies its views into `views/release_1.5/`; reports the setup and hold of the change's paths at both corners; writes `doc/jet_mask_spares.png` |
+| `make signoff-eco` | release 1.5: `signoff run signoff/djc_top_jet_mask.toml` and its nine final checks (the eight below with the used spares, and the Metal1 check) |
+| `make signoff` | the build to GDS, views, pin file and spare map, `signoff run signoff/djc_top.toml` while release 1.5 is built, then the eight final checks (floorplan and scan rules, register fanout, spare rules, scan shift, four-state simulation, grid currents, view check, clock figures) while `make signoff-eco` runs; not the proofs or the reports |
 
 Each stage writes its database under `build/djc_top/` and reruns only when
 the content of its inputs or settings changes. The thread count is a setting
@@ -328,6 +446,7 @@ different count reruns the flow.
 | `formal/` | the equivalence proofs of mutants, with their models of the clock gate and the SRAM |
 | `constraints/` | `func.sdc` (modes func and load) and `shift.sdc` |
 | `flow/` | the Tcl flow, one script per stage, and its make rules |
+| `eco/` | release 1.5's patch, its ECO script, reports and make rules |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | the sign-off configuration, the locked limits, the generated supply feed points |
 | `views/` | the committed hand-off views, each written by the flow |
