@@ -35,7 +35,7 @@
     "seconds": 40,
     "plusargs": {
       "test=workload": "+test=workload",
-      "test=sparse": "+test=sparse",
+      "test=sparse,next=jet_mask": "+test=sparse +next=jet_mask",
       "test=ties,next=datapath": "+test=ties +next=datapath",
       "test=saturation": "+test=saturation",
       "test=thresholds": "+test=thresholds",

@@ -298,7 +298,8 @@ Each of the 16 threshold entries is one 32-bit word.
      - ``energy_pass = E > energy``
 
 ``delayed_jet`` is the AND of the three results. A cone with E = 0 never
-passes the energy test.
+passes the energy test. While ``CONTROL.JET_MASK`` is 1, ``delayed_jet`` is
+sent as 0 (see `Delayed-jet mask`_).
 
 Ranking
 -------
@@ -610,8 +611,8 @@ reads 0 and ignores writes, without an error.
      - ``CONTROL``
      - RW
      - 0x1
-     - [0] ``LOAD``, 1 selects load mode, and [1] ``JET_MASK`` from
-       release 1.5 on (see `Delayed-jet mask`_)
+     - [0] ``LOAD``, 1 selects load mode, and [1] ``JET_MASK``, 1 clears
+       ``delayed_jet`` in every frame word (see `Delayed-jet mask`_)
    * - 0x0001
      - ``STATUS``
      - R, write 1 to clear [2:0]
@@ -694,10 +695,37 @@ least once every 35 s. A write is meant for a start value or a test preset.
 Delayed-jet mask
 ----------------
 
-From release 1.5 on, ``CONTROL[1]`` is ``JET_MASK``. While it is 1, bit 39
-(``delayed_jet``) of every frame word is sent as 0, and ``JET_COUNT`` does
-not count the word. Release 1.5's interface specification gives the bit's
-timing and resets. In release 1.4 and earlier, ``CONTROL[1]`` reads 0 and
+``JET_MASK`` (``CONTROL[1]``) silences the delayed-jet flag of the whole
+region without a change of thresholds. It is a compute-domain register bit
+beside ``LOAD``, and you can read and write it in every mode. While it is 1,
+bit 39 (``delayed_jet``) of every frame word is sent as 0. Bits 36 to 38 are
+sent unchanged, so you can still see which tests a cone passed, and so is
+every other field. ``JET_COUNT`` counts the words as they are sent, so a
+masked word is not counted.
+
+``CONTROL`` reads ``{30'b0, JET_MASK, LOAD}``, for example 0x3 in load mode
+with the mask set. Every ``CONTROL`` write writes both bits, so you must give
+``JET_MASK`` its intended value also in the writes that enter and leave load
+mode.
+
+The mask is defined in rising ``clk`` edges, as ``JET_COUNT`` is. A write
+performed at edge W (the "register access performed" edge of `Handshake
+timing`_, the fourth ``clk`` edge after the capture edge) changes the
+register at W. The frame register takes the mask in with each word, so the
+word loaded at edge W is sent with the old mask and every word loaded from
+edge W + 1 on is sent with the new one. In the port's cycles, a write
+captured at ``cfg_clk`` edge C masks or unmasks every word loaded from the
+fifth ``clk`` edge after C on. The edge at which a word is loaded is given
+under `Delayed-jet count`_.
+
+A change can fall between two words of one frame, which is then sent partly
+masked. Your host does not see edge W, so which word is the first to change
+is free as seen from the host.
+
+``rst_n`` clears ``JET_MASK`` and ``cfg_rst_n`` alone never changes it, as
+given under `Compute reset`_ and `Configuration reset`_.
+
+The bit came in release 1.5. In earlier releases ``CONTROL[1]`` reads 0 and
 ignores writes.
 
 Resets
@@ -727,7 +755,8 @@ edges of ``cfg_clk`` counted from the named edge of ``rst_n``.
    * - item
      - outcome
    * - compute registers
-     - ``CONTROL`` returns to 0x1, every register returns to its reset value,
+     - ``CONTROL`` returns to 0x1, so ``JET_MASK`` is 0, every register
+       returns to its reset value,
        the counter is not aligned and ``LOAD_ACTIVE`` is 1. The lane tables
        keep their content.
    * - ``JET_COUNT``
@@ -816,6 +845,12 @@ named edge of ``cfg_rst_n``.
        performed later takes effect. A write captured before ``cfg_rst_n``
        rises is performed at the fourth edge after its capture edge at the
        latest, so it always leaves ``LOAD`` at 1.
+   * - ``CONTROL.JET_MASK``
+     - Never changed by ``cfg_rst_n``, so the frames that are still sent
+       keep the mask. A ``CONTROL`` write performed while ``LOAD`` is held
+       writes ``JET_MASK`` all the same. A write that you hold through the
+       reset is performed again after it, as for every register, and writes
+       the same value twice.
    * - a request that you hold
      - Captured at the first ``cfg_clk`` edge, from the fifth after
        ``cfg_rst_n`` rises, at which the port is idle after any access
@@ -947,7 +982,7 @@ shows it. The handshake, output timing and SRAM pin checks run in every run.
      - Captured once the configuration side stops seeing the compute reset,
        when the compute domain is already running. It is performed and
        acknowledged normally.
-     - ``compute_reset``, ``test_mode``
+     - ``compute_reset``, ``test_mode``, ``jet_mask``
    * - test-mode ``rst_n`` pulse inside an access, between two ``cfg_clk``
        edges
      - The compute side restarts the access as the pulse ends, as under
@@ -976,14 +1011,15 @@ shows it. The handshake, output timing and SRAM pin checks run in every run.
      - ``config_reset``
    * - ``CONTROL`` write and ``cfg_rst_n``
      - ``LOAD`` stays 1 for a write performed while the reset copy holds it,
-       which includes every write captured before ``cfg_rst_n`` rises. The
-       edges are given under `Configuration reset`_ and `Test mode`_.
+       which includes every write captured before ``cfg_rst_n`` rises, and
+       ``JET_MASK`` takes the written value. The edges are given under
+       `Configuration reset`_ and `Test mode`_.
      - ``config_reset``, ``test_mode``
    * - access in the first cycle after ``cfg_rst_n`` ends
      - Captured once the port leaves reset and is idle after any access
        handed over before the reset. The old access cannot acknowledge it,
        so it is acknowledged with its own read data.
-     - ``config_reset``, ``test_mode``
+     - ``config_reset``, ``test_mode``, ``jet_mask``
    * - ``JET_COUNT`` write and a delayed-jet word at one edge
      - The word loaded two edges before the write is performed is added to
        the written value, and a word loaded three edges before it is
@@ -1009,6 +1045,24 @@ shows it. The handshake, output timing and SRAM pin checks run in every run.
        ``LOAD`` is set are counted. An access in the first cycle after the
        reset sees the count kept.
      - ``jet_count``
+   * - ``JET_MASK`` write and a frame word at one edge
+     - The word loaded at the perform edge W keeps the old mask, and the
+       word loaded at W + 1 takes the new one, also inside a frame, as
+       under `Delayed-jet mask`_.
+     - ``jet_mask``
+   * - ``JET_MASK`` write and ``JET_COUNT``
+     - Words are counted as sent. A masked word is never counted, and the
+       count goes on from the first unmasked word loaded at W + 1.
+     - ``jet_mask``
+   * - ``rst_n`` alone while ``JET_MASK`` is 1
+     - The mask is cleared, and ``CONTROL`` reads 0x1 in the first cycle
+       after the reset. Once you clear ``LOAD``, ``delayed_jet`` follows the
+       thresholds again.
+     - ``jet_mask``
+   * - ``cfg_rst_n`` alone while ``JET_MASK`` is 1
+     - The mask is kept, the frames that are still sent are masked, and
+       ``CONTROL`` reads 0x3 in the first cycle after the reset.
+     - ``jet_mask``
 
 North-edge pin order
 ====================

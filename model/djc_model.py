@@ -263,6 +263,40 @@ class JetCount:
         self.pending_write = None
 
 
+class JetMask:
+    """CONTROL.JET_MASK at clk edge resolution
+
+    A write performed at edge W changes the register at W. The frame
+    register takes the register in with each word, so the word loaded at W
+    keeps the old mask and every word from edge W + 1 on has the new one.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.value = 0
+        self.before = 0
+        self.pending = None
+
+    def read(self):
+        return self.value if self.pending is None else self.pending
+
+    def write(self, value):
+        self.pending = value & 1
+
+    def edge(self):
+        """Clock one edge, keeping the value from before it for the next word"""
+        self.before = self.value
+        if self.pending is not None:
+            self.value = self.pending
+        self.pending = None
+
+    def apply(self, word):
+        """Clear delayed_jet of the word that the frame register loaded at the last edge"""
+        return word & ~(1 << 39) if self.before else word
+
+
 @dataclass
 class Crossing:
     start: int
@@ -288,6 +322,7 @@ class Combiner:
         self.tick = 0
         self.epoch = 0
         self.jet = JetCount()
+        self.mask = JetMask()
         self.frame_output = None
         self.reset_compute()
 
@@ -311,6 +346,7 @@ class Combiner:
         self.since_functional = LOAD_SETTLE_CYCLES
         self.epoch += 1
         self.jet.reset()
+        self.mask.reset()
         self.frame_output = None
 
     @property
@@ -339,13 +375,15 @@ class Combiner:
             self.since_functional = 0
 
     def send(self, word):
-        """Put a frame word on the outputs for the current cycle"""
-        self.frame_output = word
+        """Put a frame word on the outputs for the current cycle, and return it as sent"""
+        self.frame_output = self.mask.apply(word)
+        return self.frame_output
 
     def step(self, marker, valid, data):
         """Take one cycle of hit-port input and return the crossing that it completes"""
         self.tick += 1
         self.jet.edge(self.frame_output)
+        self.mask.edge()
         self.frame_output = None
         self.since_functional = min(self.since_functional + 1, LOAD_SETTLE_CYCLES)
 
@@ -402,7 +440,8 @@ class Combiner:
         if address == CONTROL:
             if write:
                 self.set_load(data & 1)
-            return int(self.load)
+                self.mask.write(data >> 1)
+            return int(self.load) | self.mask.read() << 1
         if address == STATUS:
             if write:
                 self.marker_error &= not data & 1

@@ -308,8 +308,10 @@ class RegisterMap(unittest.TestCase):
         self.assertEqual(combiner.access(False, djc.PILEUP_SHIFT), 0xF)
         self.assertEqual(combiner.access(False, djc.LANE_TABLE_BASE + 0x7FF), 0xFFFF)
         self.assertEqual(combiner.tables[3][511], 0xFFFF)
-        combiner.access(True, djc.CONTROL, 0xFFFFFFFE)
+        combiner.access(True, djc.CONTROL, 0xFFFFFFFC)
         self.assertEqual(combiner.access(False, djc.CONTROL), 0)
+        combiner.access(True, djc.CONTROL, 0xFFFFFFFE)
+        self.assertEqual(combiner.access(False, djc.CONTROL), 0b10)
 
     def test_load_only_refused(self):
         print("\n  load-only accesses refused in functional mode, W1C", flush=True)
@@ -437,6 +439,70 @@ class JetCountRegister(unittest.TestCase):
         self.assertEqual(combiner.access(False, djc.JET_COUNT), 0)
         for load, load_active in ((False, False), (True, False), (True, True)):
             self.assertEqual(djc.answer_edges(True, djc.JET_COUNT, load, load_active), djc.REGISTER_EDGES)
+
+
+class JetMaskRegister(unittest.TestCase):
+
+    PASSING = 0b1111 << 36
+
+    def drive(self, last, writes, reset_after=None):
+        """Clock edges 1 to last with a passing word loaded at each; writes are keyed by their perform edge"""
+        combiner = djc.Combiner(8)
+        sent = {}
+        for edge in range(1, last + 1):
+            if edge in writes:
+                combiner.access(True, djc.CONTROL, writes[edge])
+            combiner.step(0, 0, 0)
+            if edge == reset_after:
+                combiner.reset_compute()
+                continue
+            sent[edge] = combiner.send(self.PASSING)
+        return combiner, sent
+
+    def masked(self, sent):
+        return [edge for edge, word in sent.items() if not word >> 39 & 1]
+
+    def test_write_edge(self):
+        print("\n  a write performed at W masks or unmasks the words loaded from W + 1 on", flush=True)
+        _, sent = self.drive(12, writes={4: 0b10, 8: 0b00})
+        self.assertEqual(self.masked(sent), [5, 6, 7, 8])
+
+    def test_only_bit_39(self):
+        print("\n  the mask clears bit 39 and nothing else", flush=True)
+        _, sent = self.drive(8, writes={2: 0b10})
+        self.assertEqual(sent[8], self.PASSING & ~(1 << 39))
+        mask = djc.JetMask()
+        mask.write(1)
+        mask.edge()
+        mask.edge()
+        word = (1 << 48) - 1
+        self.assertEqual(mask.apply(word), word & ~(1 << 39))
+        self.assertEqual(mask.apply(0), 0)
+
+    def test_not_counted(self):
+        print("\n  JET_COUNT counts the words as sent", flush=True)
+        combiner, sent = self.drive(20, writes={5: 0b10, 12: 0b00})
+        self.assertEqual(len(self.masked(sent)), 7)
+        for _ in range(3):
+            combiner.step(0, 0, 0)
+        self.assertEqual(combiner.access(False, djc.JET_COUNT), 20 - 7)
+
+    def test_register_and_resets(self):
+        print("\n  CONTROL reads {JET_MASK, LOAD}, rst_n clears the mask, cfg_rst_n leaves it", flush=True)
+        combiner = djc.Combiner(8)
+        self.assertEqual(combiner.access(False, djc.CONTROL), 0b01)
+        combiner.access(True, djc.CONTROL, 0b11)
+        self.assertEqual(combiner.access(False, djc.CONTROL), 0b11)
+        combiner.step(0, 0, 0)
+        combiner.access(True, djc.CONTROL, 0b10)
+        combiner.step(0, 0, 0)
+        self.assertEqual(combiner.access(False, djc.CONTROL), 0b10)
+        combiner.set_load(True)
+        self.assertEqual(combiner.access(False, djc.CONTROL), 0b11)
+        combiner.reset_compute()
+        self.assertEqual(combiner.access(False, djc.CONTROL), 0b01)
+        _, sent = self.drive(10, writes={2: 0b10}, reset_after=6)
+        self.assertEqual(self.masked(sent), [3, 4, 5])
 
 
 class PackageParameter(unittest.TestCase):
