@@ -169,11 +169,10 @@ proofs:
 # on the final database, then the project's own checks on the final layout.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 
-# Release 1.5 is then built on release 1.4's final database while release
-# 1.4's sign-off runs, and signed off while release 1.4's checks run.
+# The final checks read sign-off's current maps, so they run after it.
 signoff: gds views pin-order spare-map $(BUILD_DIR)/power_sources.toml
-	$(MAKE) -j2 -Otarget --no-print-directory signoff-base eco-build
-	$(MAKE) -j2 -Otarget --no-print-directory final-checks signoff-eco
+	$(MAKE) --no-print-directory signoff-base
+	$(MAKE) --no-print-directory final-checks
 
 signoff-base:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
@@ -200,7 +199,7 @@ check-em: $(BUILD_DIR)/6_final.odb
 # Continuous integration
 # Every step runs even after an earlier one failed, and the last line counts
 # them in the form that CI reads.
-CI_STEPS := ci-model ci-vectors ci-signoff ci-eco ci-flow ci-early check-floorplan check-fanout check-spares scan-shift fourstate
+CI_STEPS := ci-model ci-vectors ci-signoff ci-flow ci-early check-floorplan check-fanout check-spares scan-shift fourstate
 
 ci:
 	@passed=0; failed=0; \
@@ -227,7 +226,6 @@ ci-early: early
 
 include flow/backend.mk
 include flow/views.mk
-include eco/jet_mask.mk
 
 clean:
 	rm -rf $(BUILD_DIR)

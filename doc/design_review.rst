@@ -8,8 +8,10 @@ review, R13 and R14 from a second review of the plan, R15 to R17 from a
 review of the architecture as built, R18 to R22 from the review of
 release 1.1's delayed-jet counter, made as an ECO, R23 to R26 from the
 review of release 1.3's power plan, R27 to R31 from the review of
-release 1.4's spare cells and scan-enable timing, and R32 to R36 from the
-review of release 1.5's delayed-jet mask, made in metal only. Each fix is in the
+release 1.4's spare cells and scan-enable timing, R32 to R36 from the
+review of release 1.5's delayed-jet mask, made in metal only, and R37 to
+R39 from the review of release 1.6, which folds the mask into the RTL and
+balances the clock tree again on the routed layout. Each fix is in the
 documents "Delayed-jet timing combiner: specification" and "Delayed-jet
 timing combiner: ports and registers", in the form in which it was built.
 
@@ -20,9 +22,10 @@ those of the full sign-off run s3 on the final layout at 8 cones. For R18 to
 R22 they are those of run s5, the sign-off of release 1.1's ECO, and the run
 ``jet_count`` is the one that release 1.1's patch adds to the bench. For R23 to R26 they are
 those of run c8, the release run of release 1.3, for R27 to R31 those of
-run c10, the release run of release 1.4, and for R32 to R36 those of run
+run c10, the release run of release 1.4, for R32 to R36 those of run
 c12, the release run of release 1.5, whose patch adds the bench run
-``jet_mask``.
+``jet_mask``, and for R37 to R39 those of run c16, the release run of
+release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -424,3 +427,42 @@ c12, the release run of release 1.5, whose patch adds the bench run
        the release 1.5 netlist.
      - the scan shift simulation on the ECO netlist; the patterns themselves
        are not made here
+   * - R37
+     - A spare gate drives its two flip-flops directly, about 0.5 ns sooner
+       than a functional gate reaches its registers through a ``buf_4``
+       level and a leaf. That delay put above the gate switches on every
+       cycle, about 0.29 mW for one ``dlygate4sd3_1`` a gate, and would
+       break both power goals. Hung below a functional gate, a spare gate
+       falls inside that gate's branch, which its enable stops.
+     - high
+     - Each spare gate keeps a ``buf_4`` leaf of its own on an ungated net
+       of the main tree. The branch gets a ``buf_4`` leaf below the gate
+       and its balance cells above that leaf, where they switch only while
+       the gate is open. The gate's leaf hangs on a tree net that the clock
+       reaches at least 0.65 ns before the balance target, because a leaf
+       beside a register leaf came out up to 0.56 ns late.
+     - sign-off's power and clock-power goals; the clock figures, which
+       count every spare flip-flop and hold each within the registers'
+       range widened by 0.1 ns
+   * - R38
+     - The fold adds the input ``jet_mask`` to the moment unit, and no
+       formal scope or miter connects it. An open input is a free signal,
+       so the frame-field property fails with the mask at 1 and the
+       whole-word miters, each copy with its own mask, give
+       counterexamples.
+     - low
+     - Every formal instance of the moment unit connects ``jet_mask``, one
+       shared input in a miter, and the frame-field property ANDs bit 39
+       with ``~jet_mask``.
+     - ``make proofs`` on release 1.6's RTL (run f8)
+   * - R39
+     - A routed clock correction that routes, extracts, measures and routes
+       again in one session is refused by the detailed router after the
+       extraction (DRT-1010), and extraction drops the router's patches.
+     - low
+     - Each balance round (``flow/balance.tcl``) opens the database and
+       extraction of the stage before it in a session of its own, saves
+       its database before it extracts, and the next round or the ECO
+       reads that extraction.
+     - the balance rounds' logs and sign-off's routing and parasitics
+       checks (run c16)

@@ -34,6 +34,9 @@ read_db $database
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc_file
+# Open the spare gates, as scan_en does in shift, so that every spare
+# flip-flop has a clock edge to measure
+set_case_analysis 1 [get_pins -quiet spare_g*_gate/GATE]
 puts "clock figures $corner: read $database and $spef"
 
 # Find whether a clock net lies behind a clock gate
@@ -108,6 +111,8 @@ set rows {}
 foreach clock {clk cfg_clk} {
   set groups(loads) {}
   set groups(registers) {}
+  set groups(spares) {}
+  set groups(gates) {}
   set groups(srams) {}
 
   # Take the port's own loads as the tree's start, for the driver's share
@@ -126,10 +131,9 @@ foreach clock {clk cfg_clk} {
       set group srams
       lappend reached $name
     } elseif {[string match sg13g2_*lgcp* $master]} {
-      continue
+      set group gates
     } elseif {[string match spare_* $name] && $name ni $used_flops} {
-      # Spare flip-flops stand still in functional use
-      continue
+      set group spares
     } elseif {[string match spare_* $name]} {
       set group registers
       lappend counted_flops $name
@@ -139,8 +143,8 @@ foreach clock {clk cfg_clk} {
       fail "$clock reaches $name of $master, which is neither a register nor an SRAM"
     }
     set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-    if {$name in $counted_flops && abs($arrival) > 1e6} {
-      fail "no $clock edge arrives at used spare flip-flop $name"
+    if {abs($arrival) > 1e6} {
+      fail "no $clock edge arrives at $name"
     }
     set gated [behind_gate [[sta::sta_to_db_pin $pin] getNet]]
     lappend groups($group) [list $arrival $gated]
@@ -150,7 +154,7 @@ foreach clock {clk cfg_clk} {
   }
 
   # Summarize each kind of sink
-  foreach {group label} {loads "port loads" registers registers srams "SRAM A_CLK"} {
+  foreach {group label} {loads "port loads" registers registers spares "spare flops" gates "clock gates" srams "SRAM A_CLK"} {
     if {![llength $groups($group)]} {
       continue
     }
@@ -166,10 +170,12 @@ foreach clock {clk cfg_clk} {
     lappend rows [format "%-8s %-11s %5d %5d %7.3f %7.3f %7.3f %7.3f" $clock $label [llength $times] $gated \
       $first $mean $last [expr {$last - $first}]]
     puts "clock figures $corner: [lindex $rows end]"
-    if {$group eq "registers"} {
-      set register_skew($clock) [expr {$last - $first}]
-    }
+    set range($clock,$group) [list $first $last]
   }
+  if {![llength $groups(spares)] && ![llength $used_flops]} {
+    fail "$clock reaches no spare flip-flop"
+  }
+  set spare_times($clock) [lmap sink $groups(spares) {lindex $sink 0}]
 }
 
 # Every used spare flip-flop must sit on exactly one tree
@@ -204,12 +210,41 @@ puts $file ""
 close $file
 puts "clock figures $corner: wrote $output"
 
-# Hold the register skew of clk to its limit
-set skew_limit [dict create slow 0.35]
-if {[dict exists $skew_limit $corner]} {
-  set limit [dict get $skew_limit $corner]
-  if {$register_skew(clk) > $limit} {
-    fail [format "clk register skew %.3f ns over the limit of %.2f ns" $register_skew(clk) $limit]
+# Hold the register skew of clk and the spare arrivals to their limits
+# Each spare flip-flop must be clocked within the registers' range of its
+# clock, widened by the margin on each side, so that a later metal-only
+# change that uses it needs no hold repair for an early clock.
+if {$corner eq "slow"} {
+  set skew_limit 0.25
+  set spare_margin 0.1
+  set misses {}
+  lassign $range(clk,registers) first last
+  set skew [expr {$last - $first}]
+  if {$skew > $skew_limit} {
+    lappend misses [format "clk register skew %.3f ns over the limit of %.2f ns" $skew $skew_limit]
+  } else {
+    puts [format "clock figures %s: clk register skew %.3f ns within %.2f ns" $corner $skew $skew_limit]
   }
-  puts [format "clock figures %s: clk register skew %.3f ns within %.2f ns" $corner $register_skew(clk) $limit]
+  foreach clock {clk cfg_clk} {
+    lassign $range($clock,registers) first last
+    set outside 0
+    set worst 0.0
+    foreach time $spare_times($clock) {
+      set beyond [expr {max($first - $spare_margin - $time, $time - $last - $spare_margin)}]
+      if {$beyond > 0.0} {
+        incr outside
+        set worst [expr {max($worst, $beyond)}]
+      }
+    }
+    if {$outside > 0} {
+      lappend misses [format "%d of %d spare flip-flops of %s outside %.3f to %.3f ns, up to %.3f ns beyond" \
+        $outside [llength $spare_times($clock)] $clock [expr {$first - $spare_margin}] [expr {$last + $spare_margin}] $worst]
+    } else {
+      puts [format "clock figures %s: %d spare flip-flops of %s within %.3f to %.3f ns" $corner \
+        [llength $spare_times($clock)] $clock [expr {$first - $spare_margin}] [expr {$last + $spare_margin}]]
+    }
+  }
+  if {[llength $misses]} {
+    fail [join $misses "; "]
+  }
 }

@@ -159,12 +159,30 @@ patch = "tests/faults/xb_hit_unreset.patch"
 build = "make synth"
 fails = "gatesim"
 
-# Clock figures, seen to fail on a late leaf
+# The mask left out of the frame word, and kept through rst_n
+[[fault]]
+name = "jet_mask_not_applied"
+patch = "tests/faults/jet_mask_not_applied.patch"
+fails = "bench"
+
+[[fault]]
+name = "jet_mask_not_reset"
+patch = "tests/faults/jet_mask_not_reset.patch"
+fails = "bench"
+
+# Clock figures, seen to fail on a late leaf and on an early spare branch
 [[fault]]
 name = "clock_leaf_delayed"
 build = "openroad -exit -no_init tests/faults/delay_clock_leaf.tcl"
 command = "BUILD_DIR=build/djc_top THREADS=4 CLOCK_CORNER=slow DATABASE=build/djc_top/6_final.odb OUTPUT=build/djc_top/reports/clock_figures_fault.txt openroad -exit -no_init scripts/clock_figures.tcl"
-says = "over the limit of 0.35 ns"
+says = "over the limit of 0.25 ns"
+needs = ["build/djc_top/6_final.odb", "build/djc_top/6_final_slow.spef"]
+
+[[fault]]
+name = "spare_branch_early"
+build = "openroad -exit -no_init tests/faults/bypass_spare_leaf.tcl"
+command = "BUILD_DIR=build/djc_top THREADS=4 CLOCK_CORNER=slow DATABASE=build/djc_top/6_final.odb OUTPUT=build/djc_top/reports/clock_figures_fault.txt openroad -exit -no_init scripts/clock_figures.tcl"
+says = "spare flip-flops of clk outside"
 needs = ["build/djc_top/6_final.odb", "build/djc_top/6_final_slow.spef"]
 
 # View check, each seen to fail on a damaged view
