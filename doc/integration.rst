@@ -361,15 +361,12 @@ stands under a blockage that covers its pins.
    it to the new logic. Leave the unused spares tied.
 #. To take a spare flip-flop into use, tie its gate's ``GATE`` pin high (or
    to an enable), and rewire its ``D`` and ``RESET_B`` pins. The flip-flop is
-   already on its chain and its gate already takes ``scan_en``. The spare
-   branches are not balanced with the registers: on release 1.4's final
-   layout (run q1, ``scripts/spare_clock.tcl``) the spare flip-flops' clock
-   arrives 1.274 to 2.588 ns after the clock port's edge at the slow corner,
-   38 of the 112 before 2.0 ns, against 2.175 to 2.464 ns at the registers.
-   An early spare launches early, which takes hold margin from the paths
-   that it drives, and captures early, which takes setup margin from the
-   paths into it. Time the new paths in the change's sign-off; the group's
-   spare ``buf_4`` can delay a gate's clock in metal where needed.
+   already on its chain and its gate already takes ``scan_en``. From
+   release 1.6 on, each spare branch is balanced with the registers: every
+   spare flip-flop's clock arrives within the registers' range widened by
+   0.1 ns at the slow corner (section "Clocks"), so a used spare needs no
+   hold repair for an early clock. Time the new paths in the change's
+   sign-off all the same.
 #. Route the changed nets on Metal2 to Metal5 only. The flow's antenna repair
    adds diodes, which are base-layer cells, so repair antennas with layer
    jumpers (``repair_antennas -jumper_only``) or with the spare diodes of the
@@ -378,10 +375,14 @@ stands under a blockage that covers its pins.
    enclosure stands out of its pin, and a net that is routed again may move
    or drop such a via, so the Metal1 mask changes although no wire is drawn
    on Metal1. Release 1.5's route changed it in 14 slivers this way. Its
-   ECO puts each such via back at release 1.4's place on its pin, or
-   inside a pin that had none, and joins it with a Metal2 jog
-   (``eco/jet_mask_vias.py``); ``scripts/check_metal1.py`` then compares
-   the two GDS files.
+   ECO put each such via back at the base release's place on its pin, or
+   inside a pin that had none, and joined it with a Metal2 jog, then
+   compared the merged Metal1 of the two GDS files. Both scripts stay at
+   release 1.5's commit (20600e5), as ``eco/jet_mask_vias.py`` and
+   ``scripts/check_metal1.py``, with the fault that fails the Metal1 check.
+   They are not on the release 1.6 line, because with no change to compare
+   they have nothing to run on. Take them into the change's own flow, with
+   its sign-off configuration's excepted nets.
 #. Sign the change off as a new release, with the frozen base layers and the
    antenna check.
 

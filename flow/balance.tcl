@@ -66,7 +66,21 @@ proc arrival_ranges {branches} {
 # followed up through such cells.
 proc spare_root {gate_pin} {
   set gate [sta::sta_to_db_inst [get_cells -of_objects $gate_pin]]
-  set net [[$gate findITerm GCLK] getNet]
+  return [root_below [[$gate findITerm GCLK] getNet] "spare gate [$gate getName]"]
+}
+
+# A register branch's root is the input of its topmost buffer, which is a
+# balance cell once one has been added above the old root, so the root is
+# taken below every balance cell.
+proc register_root {root} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $root]]
+  if {![regexp {^clk_(balance|routed)_} [$inst getName]]} {
+    return $root
+  }
+  return [root_below [[$inst findITerm X] getNet] [$inst getName]]
+}
+
+proc root_below {net owner} {
   while {1} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -75,7 +89,7 @@ proc spare_root {gate_pin} {
       }
     }
     if {[llength $loads] != 1} {
-      error "balance: [$net getName] below spare gate [$gate getName] drives [llength $loads] pins, not one leaf"
+      error "balance: [$net getName] below $owner drives [llength $loads] pins, not one root"
     }
     set load [lindex $loads 0]
     if {![regexp {^clk_(balance|routed)_} [[$load getInst] getName]]} {
@@ -141,6 +155,8 @@ set branches {}
 foreach branch [find_branches $clock_net] {
   if {[lindex $branch 2] eq "spare"} {
     lset branch 0 [spare_root [lindex $branch 0]]
+  } elseif {[lindex $branch 2] eq "register"} {
+    lset branch 0 [register_root [lindex $branch 0]]
   }
   lappend branches $branch
 }

@@ -1,13 +1,13 @@
 # Mean late arrival of each branch of clk, at the slow corner
 #
-# Lists every branch that the tree stage balances (flow/branches.tcl: the
-# register, gate and SRAM branches; the spare branches are left out) with
-# its kind, root, register count and mean late arrival at the register
-# clock pins. With SPEF set, the wires come from that file, as on a routed
-# layout; without it, from the placement estimate that the tree stage
-# balances with. Comparing the two shows the estimate's error per branch.
-# It stops when the database or the parasitics are missing, or when a
-# branch has no clock arrival.
+# Lists every branch of clk with its kind, root, register count and mean
+# late arrival at the register clock pins, with the roots that
+# flow/balance.tcl takes: a spare branch's root is the leaf below its gate,
+# and a register branch's root lies below its balance cells. With SPEF set,
+# the wires come from that file, as on a routed layout; without it, from the
+# placement estimate that the tree stage balances with. It stops when the
+# database or the parasitics are missing, or when a branch has no clock
+# arrival.
 #
 #   BUILD_DIR=build/djc_top THREADS=8 DATABASE=build/djc_top/4_1_cts.odb \
 #     openroad -no_init -exit scripts/branch_means.tcl
@@ -46,11 +46,34 @@ if {[info exists ::env(SPEF)]} {
   set source "placement estimate"
 }
 set block [ord::get_db_block]
+
+# Step below the balance cells to a branch's root
+proc root_below {net} {
+  while {1} {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+    if {[llength $loads] != 1} {
+      error "branch means: [$net getName] drives [llength $loads] pins, not one root"
+    }
+    set load [lindex $loads 0]
+    if {![regexp {^clk_(balance|routed)_} [[$load getInst] getName]]} {
+      return [clock_pin $load]
+    }
+    set net [[[$load getInst] findITerm X] getNet]
+  }
+}
+
 set count 0
 foreach branch [find_branches [[$block findBTerm clk] getNet]] {
   lassign $branch root pins kind
-  if {$kind eq "spare" || [llength $pins] == 0} {
+  if {[llength $pins] == 0} {
     continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $root]]
+  if {$kind eq "spare"} {
+    set root [root_below [[$inst findITerm GCLK] getNet]]
+  } elseif {$kind eq "register" && [regexp {^clk_(balance|routed)_} [$inst getName]]} {
+    set root [root_below [[$inst findITerm X] getNet]]
   }
   set total 0.0
   foreach pin $pins {
