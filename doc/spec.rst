@@ -1009,7 +1009,10 @@ The proof model is built as follows:
 
 A proof of a part of the block holds for the block, because the rest of the
 design is the same in both copies. Where a proof assumes something of its
-inputs, another proof in the table shows it.
+inputs, another proof in the table shows it. Each scope that holds the
+moment unit drives its ``jet_mask`` from a free input of the scope, which
+both copies of a miter share, so the proof covers the mask set and clear and
+every change of it between words.
 
 .. list-table::
    :header-rows: 1
@@ -1055,7 +1058,7 @@ inputs, another proof in the table shows it.
    * - ``moment_threshold``
      - 6 of seed 6
      - two ``djc_moment`` copies whose threshold differs only while
-       ``in_valid`` is low: equal frame outputs
+       ``in_valid`` is low, with one ``jet_mask`` input: equal frame outputs
 
 The lane mutants make ``cal_accept`` load at a ``clk`` edge that coincides
 with the fall of ``rst_n``. The weighting pipeline then loads its W1
@@ -1104,7 +1107,8 @@ folder:
   their composition is argued.
 * ``formal/moment/run.sh`` turns the moment unit's data registers into wires,
   after a structure check that they form a balanced five-stage pipeline
-  with no enable or feedback and a proof that every word that reaches
+  with no enable or feedback, in which ``jet_mask`` enters the frame word at
+  bit 39 alone, and a proof that every word that reaches
   ``frame_data`` came from a valid input, and compares the frame word of the
   two copies as a function of the unit's inputs. It proves mutant 25 of seed
   5 with no assumption. Mutants 25 of seed 6 and 16 of seed 7 hold only if

@@ -34,6 +34,7 @@ module scope_moment_idle (
   input  logic [3:0]  in_pileup,
   input  logic [31:0] in_threshold,
   input  logic [1:0]  in_count,
+  input  logic        jet_mask,
   output logic        frame_valid,
   output logic        frame_start,
   output logic [47:0] frame_data
@@ -64,6 +65,7 @@ module scope_moment_idle (
     .in_pileup    (in_pileup),
     .in_threshold (in_threshold),
     .in_count     (in_count),
+    .jet_mask     (jet_mask),
     .frame_valid  (frame_valid),
     .frame_start  (frame_start),
     .frame_data   (frame_data)

@@ -13,7 +13,8 @@ module scope_moment_threshold (
   input  logic [3:0]  in_pileup,
   input  logic [31:0] in_threshold,
   input  logic [31:0] other_threshold,
-  input  logic [1:0]  in_count
+  input  logic [1:0]  in_count,
+  input  logic        jet_mask
 );
 
   logic rst_n_sync;
@@ -47,6 +48,7 @@ module scope_moment_threshold (
     .in_pileup    (in_pileup),
     .in_threshold (in_threshold),
     .in_count     (in_count),
+    .jet_mask     (jet_mask),
     .frame_valid  (gold_frame_valid),
     .frame_start  (gold_frame_start),
     .frame_data   (gold_frame_data)
@@ -66,6 +68,7 @@ module scope_moment_threshold (
     .in_pileup    (in_pileup),
     .in_threshold (other_threshold),
     .in_count     (in_count),
+    .jet_mask     (jet_mask),
     .frame_valid  (gate_frame_valid),
     .frame_start  (gate_frame_start),
     .frame_data   (gate_frame_data)

@@ -30,6 +30,7 @@ module scope_register_path
   output logic                                   select_load,
   output logic                                   frame_functional,
   output logic [1:0]                             frame_count,
+  output logic                                   jet_mask,
   output logic [3:0]                             pileup,
   output logic [31:0]                            functional_threshold
 );
@@ -69,6 +70,7 @@ module scope_register_path
     .done              (done),
     .done_rdata        (done_rdata),
     .load_mode         (load_mode),
+    .jet_mask          (jet_mask),
     .quality_reject    (quality_reject),
     .pileup_shift      (pileup_shift),
     .load_active       (load_active),

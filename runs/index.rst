@@ -926,3 +926,13 @@ reset of the signals that reach the SRAM pins.
      - 0
      - 760,041
      - `Release 1.5: the delayed-jet mask, a metal-only change <release-1.5.rst>`_
+   * - f8
+     - 8
+     - make proofs on the folded RTL (05ce417) with ``jet_mask`` connected in every scope and miter: 15 passed, 2 failed (``regs_threshold_gate`` timed out at 1,800 s, the moment driver's three time-outs as in f6); 4,856 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Equivalence proofs of mutants <mutant-proofs.rst>`_

@@ -197,3 +197,219 @@ enable, in a copy outside the repository, the same proof fails at step 16.
 A direct miter of the whole moment unit against the mutant stalled at frame
 12 of PDR after 11 minutes, with the multipliers in both copies, and was
 stopped.
+
+Release 1.6: the mask in the moment unit
+========================================
+
+Release 1.6 folds release 1.5's mask into the RTL. ``djc_moment`` has a new
+input ``jet_mask``, which the frame register takes in with each word, and
+bit 39 of the frame word is ``delayed_jet & ~jet_mask``. ``djc_regs`` drives
+it from ``CONTROL[1]``. The proofs were written for the unit without the
+input. Run f8 is ``make proofs`` on commit 05ce417 with the changes below.
+
+Each scope, miter and check that holds the moment unit now drives
+``jet_mask`` from a free input of its own. In a miter both copies read that
+one input, so the proof covers every value of the mask and every change of
+it between two edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - change
+   * - ``scope_moment_threshold.sv``, ``moment/mean_miter.v``,
+       ``moment/variance_miter.v``
+     - one ``jet_mask`` input shared by both copies
+   * - ``scope_moment_idle.sv``, ``moment/alignment.v``
+     - ``jet_mask`` a free input
+   * - ``ports/frame_fields.sv``
+     - ``jet_mask`` a free input, and bit 39 must equal the three threshold
+       results ANDed with the inverted mask of the edge that loaded the word
+   * - ``scope_register_path.sv``, ``ports/shift_copy.sv``
+     - ``jet_mask`` of ``djc_regs`` is an output of the scope, compared
+       between the copies like every other output that leaves the register
+       file
+   * - ``ports/ack_set.sv``
+     - ``jet_mask`` left open, since the check reads only the port
+   * - ``moment/pipeline_check.py``
+     - the frame word may read ``jet_mask``, at bit 39 alone, and nothing
+       else beside the last stage
+   * - ``moment/*.patch``
+     - hunks moved down one line, so that they apply without an offset
+
+``upstream.v`` holds the whole block, where the mask is internal and beyond
+the cut frame outputs, so it needed no change.
+
+Results
+=======
+
+Every proof runs on one core, and the upstream steps of the moment driver
+two at a time (``JOBS=2``). The machine ran another build on 8 to 10 cores
+at the same time. Times are wall clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - proof
+     - time
+     - result
+   * - ``crossing_last_read``
+     - 13 s
+     - proved
+   * - ``crossing_clear_rules``
+     - 2 s
+     - proved
+   * - ``lane_cal_accept``
+     - 18 s
+     - proved, both tasks
+   * - ``weight_reset_accept``
+     - 7 s
+     - proved
+   * - ``cone_acc_enable``
+     - 401 s
+     - proved, four tasks
+   * - ``cone_xb_enable``
+     - 171 s
+     - proved, two tasks
+   * - ``jet_count_enable``
+     - 2 s
+     - proved
+   * - ``regs_threshold_gate``
+     - 1,802 s
+     - time-out at the limit of 1,800 s, failed
+   * - ``moment_threshold``
+     - 14 s
+     - proved
+   * - ``moment_gate_idle``
+     - 16 s
+     - proved
+   * - ``rank_entry_reset``
+     - 38 s
+     - proved, both tasks
+   * - ``crossing_phase_stuck``, ``cone_xb_gate_faults``,
+       ``jet_count_gate_faults``, ``rank_entry_exposed``
+     - 5, 11, 4, 9 s
+     - a counterexample in every task, as required
+   * - ``formal/ports/run.sh``
+     - about 18 min
+     - every check as expected, ``shift_copy_proof`` 890 s,
+       ``frame_fields_proof`` 3 s, ``frame_fields_wrong_edge`` 2 s
+   * - ``formal/moment/run.sh``
+     - about 21 min
+     - five structure checks, three miters, ``forced_at_most`` and both
+       alignment tasks as expected, ten upstream steps proved, and
+       ``upstream_crossbar``, ``upstream_accumulator`` and
+       ``upstream_snapshot`` timed out at 600 s as in f4 and f6
+
+The last lines of f8, 4,856 s in all::
+
+   FAIL: 3 of the checks above did not pass
+   proofs: 15 passed, 2 failed
+
+The new structure check reports::
+
+   PASS   structure_gold               90 registers in stages of [29, 17, 19, 14, 11], one gated clock, control free of data
+
+A missing connection fails
+==========================
+
+With the formal files of 05ce417, before these changes, each copy's open
+``jet_mask`` becomes a free input of its own, because SymbiYosys drives
+undriven wires with ``$anyseq``. The proofs of the moment unit then fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - check
+     - result with ``jet_mask`` open
+   * - ``moment_threshold``
+     - counterexample at step 16 on ``gold_frame_data == gate_frame_data``
+       (9 s)
+   * - ``frame_fields_proof``
+     - counterexample at step 12 on the bit 39 assertion (3 s)
+   * - ``seed5_variance``, ``seed6_at_most``, ``seed7_at_most``
+     - counterexamples in 5 to 7 s
+   * - structure checks
+     - ``frame word reads inputs ['jet_mask']``, all five variants
+   * - ``moment_gate_idle``, ``alignment``
+     - proved, since neither reads bit 39
+
+After the changes, three altered copies were run outside the repository and
+then discarded. ``scope_moment_threshold.sv`` with two separate mask
+inputs, one per copy, fails at step 16 in 8 s::
+
+   summary:   failed assertion proof._witness_.assert_9009 at scope_moment_threshold.sv:83.5-83.49 step 16
+
+``frame_fields.sv`` with the unit's ``jet_mask`` left open fails at step 12
+on the bit 39 assertion, and so does the assertion written with the current
+``jet_mask`` instead of the one sampled at the load edge. The structure
+check fails on the RTL before the fold (``jet_mask reaches no frame word
+bit``) and on a copy that also masks bit 38 (``jet_mask reaches frame word
+bits [38, 39]``).
+
+``shift_copy_proof`` took 964 s with ``jet_mask`` compared and 1,046 s
+without it on the folded RTL, in two runs of the same hour, so the new
+assertion costs nothing that can be measured.
+
+The register path proof
+=======================
+
+``regs_threshold_gate`` holds ``djc_regs``, whose mask register and
+``CONTROL`` read path came with the fold. It took 954 s in f2 and 1,365 s in
+f6 on the RTL before the fold. Its run time varies by more than a factor
+of two between runs of the same files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - RTL and scope
+     - limit
+     - result
+   * - folded, ``jet_mask`` compared (f8)
+     - 1,800 s
+     - time-out
+   * - folded, ``jet_mask`` compared, an earlier run
+     - 1,800 s
+     - time-out
+   * - folded, ``jet_mask`` compared
+     - 5,400 s
+     - proved in 1,531 s
+   * - folded, scope as in 05ce417
+     - 5,400 s
+     - proved in 1,888 s
+   * - folded, ``jet_mask`` compared, ABC's ``dretime; scorr -F 2; dc2``
+       before PDR
+     - 1,800 s
+     - proved in 1,794 s
+   * - before the fold (05ce417's parent)
+     - 5,400 s
+     - proved in 1,209 s
+   * - folded, ``jet_mask`` compared, started beside the next row
+     - 5,400 s
+     - proved in 1,058 s
+   * - before the fold, started beside the previous row
+     - 5,400 s
+     - proved in 2,621 s
+
+The runs with the longer limit were made outside the repository. Neither the
+new compared output nor the folded RTL is the cause, because the RTL before
+the fold also went over the limit in the last pair of runs. The proof holds
+when given the time, but PDR's run time on this scope scatters around the
+limit on a loaded machine, and ``make proofs`` fails on it. The limit was not
+raised. The preprocessing that the cone files use did not help, and the file
+keeps PDR alone.
+
+Not proved or not run
+=====================
+
+- ``regs_threshold_gate`` fails f8 on its time limit, as above.
+- The three upstream steps of the moment driver time out as before, so the
+  bound S1 <= 255 E stays an assumption.
+- ``frame_cones`` is unchanged. That ``jet_mask`` reaches bit 39 alone is
+  held by the moment driver's structure check, not by the cone lists.
+- The proofs hold ``scan_en`` at 0 and ``test_mode`` at 0 outside
+  ``formal/ports``, as before.

@@ -18,7 +18,8 @@ module alignment #(
   input wire [29:0] in_sum_t2,
   input wire [3:0]  in_pileup,
   input wire [31:0] in_threshold,
-  input wire [1:0]  in_count
+  input wire [1:0]  in_count,
+  input wire        jet_mask
 );
 
   wire        frame_valid;
@@ -39,6 +40,7 @@ module alignment #(
     .in_pileup    (in_pileup),
     .in_threshold (in_threshold),
     .in_count     (in_count),
+    .jet_mask     (jet_mask),
     .frame_valid  (frame_valid),
     .frame_start  (frame_start),
     .frame_data   (frame_data)

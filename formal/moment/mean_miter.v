@@ -10,7 +10,8 @@ module mean_miter (
   input wire [29:0] in_sum_t2,
   input wire [3:0]  in_pileup,
   input wire [31:0] in_threshold,
-  input wire [1:0]  in_count
+  input wire [1:0]  in_count,
+  input wire        jet_mask
 );
 
   wire [47:0] gold_word;
@@ -27,6 +28,7 @@ module mean_miter (
     .in_pileup    (in_pileup),
     .in_threshold (in_threshold),
     .in_count     (in_count),
+    .jet_mask     (jet_mask),
     .frame_word   (gold_word)
   );
 
@@ -41,6 +43,7 @@ module mean_miter (
     .in_pileup    (in_pileup),
     .in_threshold (in_threshold),
     .in_count     (in_count),
+    .jet_mask     (jet_mask),
     .frame_word   (mutant_word)
   );
 

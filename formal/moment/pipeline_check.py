@@ -9,6 +9,10 @@ CONTROL_REGISTERS = {"$aldff", "$adff"}
 GATE = "sg13g2_slgcp_1"
 STAGES = 5
 
+# Register-file bits that the frame register takes in with each word, and
+# the frame word bits that each of them reaches
+SIDE_INPUTS = {"jet_mask": {39}}
+
 
 def load(path):
     design = json.load(open(path))
@@ -115,11 +119,22 @@ def main():
     word = module["netnames"]["frame_word"]["bits"]
     reach = sources(module, driven, inputs, word)
     registers = {item for kind, item in reach if kind == "register"}
-    ports = {item for kind, item in reach if kind == "input"}
-    if ports:
-        problems.append(f"frame word reads inputs {sorted(ports)}")
     if not registers <= data or {stage.get(item) for item in registers} != {STAGES}:
         problems.append("frame word is not read from the last stage alone")
+
+    # Hold each input of the frame word to its own bits
+    read_by = {}
+    for index, bit in enumerate(word):
+        for kind, item in sources(module, driven, inputs, [bit]):
+            if kind == "input":
+                read_by.setdefault(item, set()).add(index)
+    for port, bits in sorted(read_by.items()):
+        if port not in SIDE_INPUTS:
+            problems.append(f"frame word reads input {port}")
+        elif bits != SIDE_INPUTS[port]:
+            problems.append(f"{port} reaches frame word bits {sorted(bits)}")
+    for port in sorted(set(SIDE_INPUTS) - set(read_by)):
+        problems.append(f"{port} reaches no frame word bit")
 
     # Check that no data reaches the valid chain, masks and gate
     allowed = {"in_valid", "in_start", "rst_n", "scan_en", "clk"}
@@ -142,7 +157,7 @@ def main():
         problems.append("frame output register not found")
     else:
         reach = sources(module, driven, inputs, cells[output[0]]["connections"]["D"])
-        extra = {item for kind, item in reach if kind == "input" or (item not in data and item not in control)}
+        extra = {item for kind, item in reach if (kind == "input" and item not in SIDE_INPUTS) or (kind == "register" and item not in data and item not in control)}
         if extra:
             problems.append(f"frame output register reads {sorted(extra)}")
 

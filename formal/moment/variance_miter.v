@@ -11,6 +11,7 @@ module variance_miter (
   input wire [3:0]  in_pileup,
   input wire [31:0] in_threshold,
   input wire [1:0]  in_count,
+  input wire        jet_mask,
   input wire [43:0] spread
 );
 
@@ -28,6 +29,7 @@ module variance_miter (
     .in_pileup    (in_pileup),
     .in_threshold (in_threshold),
     .in_count     (in_count),
+    .jet_mask     (jet_mask),
     .spread_m3    (spread),
     .frame_word   (gold_word)
   );
@@ -43,6 +45,7 @@ module variance_miter (
     .in_pileup    (in_pileup),
     .in_threshold (in_threshold),
     .in_count     (in_count),
+    .jet_mask     (jet_mask),
     .spread_m3    (spread),
     .frame_word   (mutant_word)
   );

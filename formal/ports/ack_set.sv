@@ -77,6 +77,7 @@ module ack_set_check (
     .done              (done),
     .done_rdata        (done_rdata),
     .load_mode         (),
+    .jet_mask          (),
     .quality_reject    (),
     .pileup_shift      (),
     .load_active       (load_active),

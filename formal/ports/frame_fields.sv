@@ -12,7 +12,8 @@ module frame_fields_check (
   input  logic [29:0] in_sum_t2,
   input  logic [3:0]  in_pileup,
   input  logic [31:0] in_threshold,
-  input  logic [1:0]  in_count
+  input  logic [1:0]  in_count,
+  input  logic        jet_mask
 );
 
   logic        frame_valid;
@@ -37,6 +38,7 @@ module frame_fields_check (
     .in_pileup    (in_pileup),
     .in_threshold (in_threshold),
     .in_count     (in_count),
+    .jet_mask     (jet_mask),
     .frame_valid  (frame_valid),
     .frame_start  (frame_start),
     .frame_data   (frame_data),
@@ -62,6 +64,13 @@ module frame_fields_check (
   always_ff @(posedge clk) begin
     pileup_history <= {pileup_history[5:1], in_pileup};
     threshold_history <= {threshold_history[5:1], in_threshold};
+  end
+
+  // Keep the mask of the last edge, at which the frame register loaded
+  logic mask_loaded;
+
+  always_ff @(posedge clk) begin
+    mask_loaded <= jet_mask;
   end
 
   // Toggle the clock at every step
@@ -112,7 +121,7 @@ module frame_fields_check (
         assert (frame_data[36] == delay_pass);
         assert (frame_data[37] == variance_pass);
         assert (frame_data[38] == energy_pass);
-        assert (frame_data[39] == (delay_pass & variance_pass & energy_pass));
+        assert (frame_data[39] == (delay_pass & variance_pass & energy_pass & ~mask_loaded));
       end else begin
         assert (frame_data == 48'd0);
       end

@@ -32,6 +32,7 @@ module shift_copy_check (
   logic        done_original;
   logic [31:0] done_rdata_original;
   logic        load_mode_original;
+  logic        jet_mask_original;
   logic [4:0]  quality_reject_original;
   logic [3:0]  pileup_shift_original;
   logic [15:0] threshold_select_original;
@@ -72,6 +73,7 @@ module shift_copy_check (
     .done              (done_original),
     .done_rdata        (done_rdata_original),
     .load_mode         (load_mode_original),
+    .jet_mask          (jet_mask_original),
     .quality_reject    (quality_reject_original),
     .pileup_shift      (pileup_shift_original),
     .load_active       (load_active_original),
@@ -132,6 +134,7 @@ module shift_copy_check (
   logic        done_mutant;
   logic [31:0] done_rdata_mutant;
   logic        load_mode_mutant;
+  logic        jet_mask_mutant;
   logic [4:0]  quality_reject_mutant;
   logic [3:0]  pileup_shift_mutant;
   logic [15:0] threshold_select_mutant;
@@ -172,6 +175,7 @@ module shift_copy_check (
     .done              (done_mutant),
     .done_rdata        (done_rdata_mutant),
     .load_mode         (load_mode_mutant),
+    .jet_mask          (jet_mask_mutant),
     .quality_reject    (quality_reject_mutant),
     .pileup_shift      (pileup_shift_mutant),
     .load_active       (load_active_mutant),
@@ -285,6 +289,7 @@ module shift_copy_check (
       assert (frame_functional_mutant == frame_functional_original);
       assert (frame_count_mutant == frame_count_original);
       assert (load_mode_mutant == load_mode_original);
+      assert (jet_mask_mutant == jet_mask_original);
       assert (quality_reject_mutant == quality_reject_original);
       assert (done_mutant == done_original);
       if (done_original) begin
