@@ -24,8 +24,8 @@ R22 they are those of run s5, the sign-off of release 1.1's ECO, and the run
 those of run c8, the release run of release 1.3, for R27 to R31 those of
 run c10, the release run of release 1.4, for R32 to R36 those of run
 c12, the release run of release 1.5, whose patch adds the bench run
-``jet_mask``, and for R37 to R39 those of run c16, the release run of
-release 1.6.
+``jet_mask``, and for R37 to R39 those of run s17, sign-off with the release
+bars on release 1.6's working build.
 
 .. list-table::
    :header-rows: 1
@@ -465,4 +465,4 @@ release 1.6.
        its database before it extracts, and the next round or the ECO
        reads that extraction.
      - the balance rounds' logs and sign-off's routing and parasitics
-       checks (run c16)
+       checks (run s17)

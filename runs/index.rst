@@ -13,7 +13,7 @@ runs of release 1.1, with the flow's own timing. Rows m are mutant draws and
 rows f runs of ``make proofs``. Row b is a power breakdown, and rows a the
 runs of release 1.3's power measures, each judged by sign-off's power and
 timing checks alone. Row g is a fault run, and rows q reports on finished
-builds. Rows r9 to c11, r11 to s13, q1 and q2 are release 1.4's, and rows b15 to c15 release 1.5's. From run p7 on
+builds. Rows r9 to c11, r11 to s13, q1 and q2 are release 1.4's, rows b15 to c15 release 1.5's, and rows f8 to s17 release 1.6's. From run p7 on
 the flow extracts and times its corners as sign-off does. Release 1.2 changed
 the RTL once more, to release 1.1's function, which the lock holds.
 
@@ -936,3 +936,113 @@ reset of the signals that reach the SRAM pins.
      -
      -
      - `Equivalence proofs of mutants <mutant-proofs.rst>`_
+   * - q3
+     - 8
+     - clock figures with the release 1.6 limits on release 1.4's final layout (c10): FAIL, clk skew 0.289 ns over 0.25 ns, 50 of 108 clk spare flip-flops and 4 of 4 cfg_clk spare flip-flops outside their ranges
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.6: the mask in the RTL, and the routed clock balance <release-1.6.rst>`_
+   * - r14
+     - 8
+     - flow/balance.tcl, first version, on release 1.4's routed database (scratch copy, 6 threads): round 1 late register spread 0.309 to 0.222 ns; round 2 0.222 to 0.284 ns, stopped by its skew check
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `Release 1.6: the mask in the RTL, and the routed clock balance <release-1.6.rst>`_
+   * - r15
+     - 8
+     - flow/balance.tcl with in-place resizing and wide-gap adds only in round 2, same database: 0.309, 0.240, 0.222 ns; 0 markers
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `Release 1.6: the mask in the RTL, and the routed clock balance <release-1.6.rst>`_
+   * - r16
+     - 8
+     - working build of release 1.6 (05ce417 and b6def8e), synthesis to detailed route: 297 of 685 register leaves buf_4, 56 spare gate leaves and 56 spare branch leaves buf_4, 295 balance cells; routed late register spread 0.338 ns
+     - +0.224
+     - 0.000
+     - +0.026
+     - 0
+     - 0
+     - 
+     - `Release 1.6: the mask in the RTL, and the routed clock balance <release-1.6.rst>`_
+   * - r16a
+     - 8
+     - r16's balance rounds with b6def8e: round 1 0.338 to 0.229 ns; round 2 floor 2.605 ns from the register branch's hidden chain, stopped by hand
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `Release 1.6: the mask in the RTL, and the routed clock balance <release-1.6.rst>`_
+   * - r16b
+     - 8
+     - balance with roots below the balance cells (854f169 without the margin block): rounds 0.338, 0.233, 0.233 ns late spread; the ECO's net14811 at x = 1778.4 um stopped the abstract
+     - +0.195
+     - 
+     - +0.051
+     - 
+     - 0
+     - 
+     - `Release 1.6: the mask in the RTL, and the routed clock balance <release-1.6.rst>`_
+   * - r16c
+     - 8
+     - ECO with the east margin blocked (854f169): 2 nets routed again, final layout, views; LEF and pin file equal to views/
+     - +0.195
+     - 
+     - +0.051
+     - 
+     - 0
+     - 
+     - `Release 1.6: the mask in the RTL, and the routed clock balance <release-1.6.rst>`_
+   * - q4
+     - 8
+     - final checks on r16c: floorplan, fanout, spares, scan shift, four-state, views (13.5 ps) and clock figures (clk skew 0.225 ns, spares inside the registers' range) passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.6: the mask in the RTL, and the routed clock balance <release-1.6.rst>`_
+   * - q5
+     - 8
+     - scripts/tree_census.tcl, branch_means.tcl and tree_power.tcl on r16c's tree stage and final layout, clock figures after each balance round
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.6: the mask in the RTL, and the routed clock balance <release-1.6.rst>`_
+   * - s16
+     - 8
+     - signoff --record --only bench, size, placement, routing, power, slack, constrained and exceptions on r16c: 8 passed; 24.970 mW, clock 8.693 mW, 34,744 cells
+     - +0.195
+     - 
+     - +0.012
+     - 
+     - 
+     - 763,957
+     - `Release 1.6: the mask in the RTL, and the routed clock balance <release-1.6.rst>`_
+   * - s17
+     - 8
+     - signoff --release on r16c at 1ec6070: SIGNOFF PASS, 32 checks, faults 14 of 14, record 19 of 19, goals 9 of 9; 24.970 mW, clock 8.693 mW, IR drop 0.073%, clk skew 0.225 ns, hold +0.012 ns (shift, fast), mutants 30 of 30 and 20 of 20 with 4 and 1 proved equivalent; 0 DRC markers, LVS clean; check-em 11.4% (q4)
+     - +0.195
+     -
+     - +0.012
+     -
+     - 0
+     - 763,957
+     - `Release 1.6: the mask in the RTL, and the routed clock balance <release-1.6.rst>`_

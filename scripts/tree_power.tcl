@@ -2,12 +2,14 @@
 #
 # A quick comparison of tree-stage attempts before they are routed. It reads
 # DATABASE with the flow's libraries and constraints, propagates the clocks,
-# estimates wires from placement and sums each tree cell's power as the timer
+# estimates wires from placement, or reads SPEF (CORNER in its name stands
+# for each corner) on a routed database, and sums each tree cell's power as the timer
 # gives it with the flow's default activity (every clock net toggles at its
 # clock's rate). Cells behind clock gates are counted at that rate too, so
 # only the cells above the gates (latency chains, balance cells, leaves of
 # gates and spares) compare with sign-off's figures, and only as a trend.
-# It stops when a kind has no cells.
+# It stops when a kind has no cells. The routed balance cells (clk_routed)
+# may be absent.
 #
 #   BUILD_DIR=build/djc_top THREADS=8 DATABASE=build/djc_top/4_1_cts.odb \
 #     openroad -no_init -exit scripts/tree_power.tcl
@@ -21,11 +23,18 @@ if {![info exists ::env(DATABASE)] || ![file exists $::env(DATABASE)]} {
 open_stage $::env(DATABASE)
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  foreach corner $corners {
+    read_spef -corner $corner [string map [list CORNER $corner] $::env(SPEF)]
+  }
+} else {
+  estimate_parasitics -placement
+}
 
 # Kinds by instance name, first match wins
 set kinds {
   delaybuf       {delaybuf_*}
+  clk_routed     {clk_routed_*}
   clk_balance    {clk_balance_*}
   gate_leaf      {clkleaf_gate_*}
   spare_leaf     {clkleaf_spare_*}
@@ -60,7 +69,7 @@ foreach inst [get_cells *] {
 }
 set sum 0.0
 foreach {kind patterns} $kinds {
-  if {[dict get $count $kind] == 0 && $kind ni {gate_leaf}} {
+  if {[dict get $count $kind] == 0 && $kind ni {gate_leaf clk_routed}} {
     error "tree power: no cell of kind $kind ($patterns)"
   }
   puts [format "tree power: %-14s %5d cells %7.3f mW" $kind [dict get $count $kind] \

@@ -18,12 +18,9 @@ The SRAM pairs sit at the north corners with their pins facing south, the hit
 and frame pins fill the north edge between them, and the register port, clocks
 and scan pins are on the south edge. The vertical lines are the TopMetal1
 supply straps. The picture is `doc/layout.png`, written by `make
-layout-picture` from release 1.4's final layout (run c10).
+layout-picture` from release 1.6's final layout (run r16c).
 [doc/spares.png](doc/spares.png) marks the 56 spare-cell groups on the same
-layout (`make spare-picture`), and
-[doc/jet_mask_spares.png](doc/jet_mask_spares.png) shows the spares and
-wires of release 1.5's change (`make eco-picture`). Release 1.5's layout
-differs from release 1.4's only in those wires.
+layout (`make spare-picture`).
 
 ## Releases
 
@@ -35,15 +32,117 @@ differs from release 1.4's only in those wires.
 | 1.3 | ce8f02c | release 1.2's function at 57% of its power: clock gates on each cone's XB pair and on `JET_COUNT`, a clock tree of `buf_4` leaves under a `buf_8` trunk, and downsizing in the ECO stage, with release 1.0's floorplan, pin order, grid and abstract | `make signoff` in a clean clone of ce8f02c ([runs/release-1.3.rst](runs/release-1.3.rst)); its sign-off figures, records and documents followed in later commits |
 | 1.4 | c6b6853 | release 1.3 with 56 spare-cell groups for metal-only changes and `scan_en` timed in the shift mode; 24.965 mW, setup +0.279 ns, hold +0.048 ns, `clk` skew 0.289 ns (runs c10, c11) | `make signoff` in a clean clone of c6b6853, with the record and views of bab35dc ([runs/release-1.4.rst](runs/release-1.4.rst)); its records, documents and two report scripts followed in later commits |
 | 1.5 | 20600e5 | `CONTROL[1]` `JET_MASK` as a metal-only change on release 1.4's final database: 11 spares rewired, no cell added, removed, moved or resized, Via1 to Metal5 changed and the merged Metal1 layer unchanged; 24.966 mW, setup +0.279 ns, hold +0.048 ns, `clk` skew 0.289 ns with the mask register (runs c14, c15) | `make signoff` in a clean clone of 20600e5, which builds release 1.4, signs it off, and then makes and signs off the change ([runs/release-1.5.rst](runs/release-1.5.rst)); its records and documents followed in later commits |
+| 1.6 (candidate) | 1ec6070 | release 1.5's function in the RTL, rebuilt from RTL to GDS with release 1.4's floorplan, pin order, grid, spare grid, scan plan and abstract; `buf_4` leaves where slew allows, spare branches balanced below their gates, and the `clk` branches balanced again on the routed layout; 24.970 mW, setup +0.195 ns, hold +0.012 ns, `clk` skew 0.225 ns (runs r16c, s16, s17, q4) | not yet released: signed off on the working build; `make signoff` in a fresh clone has not been run ([runs/release-1.6.rst](runs/release-1.6.rst)) |
 
 Each clone must sit beside the locked files of its own time: the lock check
 of release 1.0 or 1.1 fails against release 1.2's locked RTL, which holds the
-counter. The abstract `views/djc_top.lef` is the same file in all six
+counter. The abstract `views/djc_top.lef` is the same file in all seven
 releases, so the chip's floorplan takes any of them unchanged. Release 1.4
 changes the scan chain lengths, so the chip's scan test must take its new
 shift counts (integration notes, section "Scan"). Release 1.5 keeps them,
 but changes what four flip-flops capture, so the chip's scan patterns must
 be made again from its netlist (integration notes, section "Release 1.5").
+Release 1.6 is a new full mask set with the same abstract and pin file, and
+new timing models, spare map and chain lengths (integration notes, section
+"Release 1.6").
+
+## Targets and results, release 1.6
+
+Figures are from run s17, `signoff run signoff/djc_top.toml --release` on
+the working build r16c, and from its final checks (run q4), unless another
+run is named. The working build was made on 8 threads from the committed
+flow, and s17 gave SIGNOFF PASS with 32 checks, nothing open, faults 14 of
+14 and record 19 of 19. A `make signoff` in a fresh clone at one commit has
+not been run for release 1.6, so it is not released yet.
+
+| target (requirements, release plan) | limit | measured | run |
+|---|---|---|---|
+| setup, slow corner (goal `setup_slack_ns`) | at least +0.10 ns | +0.195 ns, func and load | s17 |
+| hold, both corners | no negative slack, in every mode | +0.051 ns fast in func and load, +0.012 ns fast in shift, +0.187 ns slow | s17 |
+| power on the workload (goal `power_mw`) | at most 25.0 mW | 24.970 mW | s17 |
+| clock network power (goal `clock_power_mw`) | at most 8.8 mW | 8.693 mW | s17 |
+| `clk` skew over every register, slow corner | at most 0.25 ns | 0.225 ns over 5,154 register clock pins | `scripts/clock_figures.tcl`, q4 |
+| spare flip-flop clock arrival, slow corner | within the registers' range widened by 0.1 ns | 110 on `clk` at 2.403 to 2.494 ns (registers 2.327 to 2.551 ns), 2 on `cfg_clk` at 2.566 ns (registers 2.530 to 2.590 ns) | q4 |
+| latency, throughput | 16 cycles constant; 4 hits a cycle; one frame a crossing | 16, spread 0; 4; 1 | s17 |
+| bench, coverage and mutants on the folded RTL | every run; 90%; 85% and 70% | 16 of 16 items on the RTL, 24 of 24 on both netlists; 100% of lines and branches; 30 of 30 and 20 of 20 caught, 4 and 1 more proved equivalent | s17 |
+| register fanout | at most 24 sinks | 23 | q4 |
+| die, pins, abstract | release 1.0's outline; LEF and pin file equal to `views/` byte for byte | equal (rebuilt check; LEF compared byte for byte) | s17, r16c |
+| timing models | within 20 ps of the flat timing | within 13.5 ps | `scripts/check_views.tcl`, q4 |
+| spares | 56 groups of 21 cells on release 1.4's grid, none used; every cell within 120 um | 56 groups, none used; 88.79 um at worst | `scripts/check_spares.tcl`, q4 |
+| scan | every flip-flop on the 8 chains; compute chains within one flip-flop | 5,360 on chains; 7 compute chains of 752, configuration chain of 96 | q4 |
+| IR drop, grid currents | 1.5% per rail; DC current limits | 0.073%; worst segment at 11.4% | s17; `scripts/check_em.tcl`, q4 |
+| DRC, LVS, antennas | no marker, no waiver | 0 markers; LVS clean; antennas clean | s17 |
+| `make proofs` | every proof ends as listed | 15 passed, 2 failed (time-outs) | f8 |
+
+## Release 1.6
+
+Release 1.6 holds release 1.5's function in the RTL, and the block is
+rebuilt from RTL to GDS with release 1.4's floorplan, pin order, grid,
+spare grid, scan plan and abstract.
+
+- The RTL, bench, SRAM model and vectors are release 1.5's patched ones,
+  as the lock holds them. `design.json` chains run `jet_mask` behind
+  `sparse`, and the interface specification and the model hold `JET_MASK`
+  from release 1.5 on. Every formal scope and miter that holds the moment
+  unit drives its `jet_mask` from one free input (run f8). Release 1.5's
+  ECO files, configuration, faults and views left the main line; release
+  1.5 is rebuilt from 20600e5.
+- Tree stage (`flow/cts.tcl`): register leaves of `buf_8` are `buf_4`
+  where the slow-corner slew stays within 0.095 ns (297 of 685). Each spare
+  gate has a `buf_4` leaf on an ungated tree net that the clock reaches
+  0.65 ns before the balance target, and drives its flip-flops through a
+  `buf_4` leaf, with the branch's balance cells between the gate and that
+  leaf.
+- Routed balance (`flow/balance.tcl`, `make balance`): two rounds after
+  detailed routing, each in its own session on the stage before it and its
+  extraction. Each measures every `clk` branch's mean late arrival, resizes,
+  removes or adds balance cells at the branch roots, legalizes only those,
+  routes the changed clock nets with every other net kept, saves, extracts
+  and measures again, and stops if skew grows. In r16 the spread of the
+  branch means went from 0.254 ns extracted to 0.137 and 0.113 ns, and the
+  `clk` skew from 0.322 to 0.222 ns.
+- The ECO stage blocks the east margin while it routes, because the route
+  had run one net past the abstract's obstruction.
+- The clock figures count every spare flip-flop and fail above 0.25 ns of
+  `clk` skew or on a spare outside the registers' range widened by 0.1 ns
+  (seen to fail on release 1.4's layout, run q3, and by the fault
+  `spare_branch_early`).
+
+| figure | release 1.4 (c11, c10) | release 1.6 (s17, q4) |
+|---|---|---|
+| power on the workload | 24.965 mW | 24.970 mW |
+| clock network | 8.698 mW | 8.693 mW |
+| setup, slow corner / hold, fast corner | +0.279 / +0.048 ns | +0.195 / +0.012 ns |
+| `clk` skew, slow | 0.289 ns | 0.225 ns |
+| spare flip-flops, slow | 1.274 to 2.588 ns | 2.403 to 2.494 ns |
+| mean `clk` insertion, slow | 2.322 ns | 2.437 ns |
+
+The run record is [runs/release-1.6.rst](runs/release-1.6.rst).
+
+Open:
+
+- No `make signoff` in a fresh clone at one commit has been run for release
+  1.6, and no `signoff --release` on such a build. The figures above are the
+  working build's.
+- `make proofs` (f8) ends with 2 failures: `regs_threshold_gate` timed out
+  at its 1,800 s limit on a loaded machine (it proved in 1,058 to 1,888 s
+  with a longer limit), and the moment driver keeps its three upstream
+  time-outs (since f4), so its bound on the moment sums stays an assumption.
+- Hold in the shift mode has 0.012 ns to spare at the fast corner.
+- The ungated register branch stays 0.044 ns below the balance target, and
+  the balance stage's placement and spacing are judged by the router and
+  sign-off, not by a check of its own.
+- No scan pattern set is made; the chip must make its patterns from the
+  release 1.6 netlist.
+- The bench leaves the mask's edge in 911 of the `jet_mask` run's 2,440
+  words to its own port-timing check, and does not run a `CONTROL` write held
+  through `cfg_rst_n` with bit 1 set, or the mask in test mode. The proof of
+  `entry_copy` leaves test mode out.
+- The Metal1 check and the Via1 step stay at release 1.5's commit; a later
+  metal-only change must take them into its own flow (integration notes,
+  "Making a metal-only change").
+
+Nothing stands in `signoff/pending` or `tb/pending`.
 
 ## Targets and results, release 1.5
 
@@ -89,7 +188,9 @@ change with nothing open.
 Release 1.5 adds `CONTROL[1]` `JET_MASK`. While it is 1, bit 39
 (`delayed_jet`) of every frame word is sent as 0, bits 36 to 38 are sent
 unchanged, and `JET_COUNT` counts the words as sent. It is made on release
-1.4's final database with spare cells alone:
+1.4's final database with spare cells alone. The files named below are at
+its commit, 20600e5; they left the main line at release 1.6, whose RTL holds
+the mask:
 
 - `eco/jet_mask.patch` holds the change to the RTL, the interface
   specification, the model, the generator with its `jet_mask` vectors and the
@@ -403,9 +504,7 @@ module, and Python 3.11. The IHP SG13G2 kit is read from
 
 The test command is `make ci`. It runs the model's unit tests, checks that the
 bench vectors are current, runs `signoff run --only
-lock,design,bench,coverage,mutants`, checks release 1.5's patched copy and
-its vectors and runs `signoff run signoff/djc_top_jet_mask.toml --only
-lock,design,bench,mutants` on it, takes the flow through placement, runs
+lock,design,bench,coverage,mutants`, takes the flow through placement, runs
 `signoff run --early` on the placed database, and runs the project's own
 checks (floorplan and scan rules, register fanout, spare rules, scan shift,
 four-state simulation).
@@ -414,19 +513,17 @@ four-state simulation).
 |---|---|
 | `make report` | synthesis, floorplan, scan, power grid, placement and repair, with reports |
 | `make route` | clock trees, repair after the tree, global and detailed routing |
+| `make balance` | the two rounds of the clock balance on the routed layout (`flow/balance.tcl`) |
 | `make gds` | ECO on the routed database, fill, final database and GDS |
 | `make views pin-order` | LEF, Liberty (slow, typical, fast), netlist, SPEF, SDC, north-edge pin file |
 | `make views-commit` | copies the LEF, the slow and fast Liberty and the pin file into `views/` |
-| `make check-views clock-figures` | the view check and the clock insertion and skew figures (fails above 0.35 ns of `clk` skew) |
+| `make check-views clock-figures` | the view check and the clock insertion and skew figures (fails above 0.25 ns of `clk` skew, or on a spare flip-flop outside the registers' range widened by 0.1 ns) |
 | `make spare-map check-spares-final` | the spare map from the final layout, and the spare rules on it (`make check-spares` holds the placed design to them) |
 | `make shift-paths spare-clock` | reports: the worst shift-mode paths, and the spare flip-flops' clock arrival |
-| `make tree-power branch-means` | reports: the tree cells' power by kind at the tree stage, for comparing attempts before routing, and each `clk` branch's mean arrival by estimate and extracted |
+| `make tree-power branch-means` | reports: the tree cells' power by kind at the tree stage, for comparing attempts before routing, and each `clk` branch's mean arrival by estimate and extracted; `scripts/tree_census.tcl` counts the tree's cells by role |
 | `make spare-picture layout-picture` | `doc/spares.png` and `doc/layout.png` from the final layout |
 | `make proofs` | the equivalence proofs of mutants that no port can see, and of the clock gates (not in CI; about 50 minutes) |
-| `make eco-build` | release 1.5: the patched copy and its synthesis, the change on release 1.4's final database (`eco/jet_mask.tcl`, `eco/jet_mask_vias.py`, `eco/jet_mask_final.tcl`), its GDS, models, pin file and spare map under `build/djc_top_jet_mask/` |
-| `make eco-views-commit eco-paths eco-picture` | release 1.5: copies its views into `views/release_1.5/`; reports the setup and hold of the change's paths at both corners; writes `doc/jet_mask_spares.png` |
-| `make signoff-eco` | release 1.5: `signoff run signoff/djc_top_jet_mask.toml` and its nine final checks (the eight below with the used spares, and the Metal1 check) |
-| `make signoff` | the build to GDS, views, pin file and spare map, `signoff run signoff/djc_top.toml` while release 1.5 is built, then the eight final checks (floorplan and scan rules, register fanout, spare rules, scan shift, four-state simulation, grid currents, view check, clock figures) while `make signoff-eco` runs; not the proofs or the reports |
+| `make signoff` | the build to GDS, views, pin file and spare map, `signoff run signoff/djc_top.toml`, then the eight final checks (floorplan and scan rules, register fanout, spare rules, scan shift, four-state simulation, grid currents, view check, clock figures); not the proofs or the reports |
 
 Each stage writes its database under `build/djc_top/` and reruns only when
 the content of its inputs or settings changes. The thread count is a setting
@@ -443,7 +540,6 @@ different count reruns the flow.
 | `formal/` | the equivalence proofs of mutants, with their models of the clock gate and the SRAM |
 | `constraints/` | `func.sdc` (modes func and load) and `shift.sdc` |
 | `flow/` | the Tcl flow, one script per stage, and its make rules |
-| `eco/` | release 1.5's patch, its ECO scripts (route, Via1 step, final writing), reports and make rules |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | the sign-off configuration, the locked limits, the generated supply feed points |
 | `views/` | the committed hand-off views, each written by the flow |
