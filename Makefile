@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAMP := tclsh flow/stamp.tcl
 SETUP := flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn place spares repair report early lock checks check-floorplan check-fanout scan-shift fourstate ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources pin-order spare-map signoff signoff-base final-checks check-spares check-spares-final scan-shift-final check-em proofs clean FORCE
+.PHONY: all synth floorplan scan pdn place spares repair report early lock checks check-floorplan check-fanout check-fanout-final scan-shift fourstate power-up ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources pin-order spare-map signoff signoff-base final-checks check-spares check-spares-final scan-shift-final check-em proofs clean FORCE
 
 all: report
 
@@ -121,7 +121,7 @@ lock:
 	signoff run signoff/$(DESIGN).toml --only lock,design --out build/signoff_lock
 
 # Project checks on the placed design
-checks: check-floorplan check-fanout check-spares scan-shift fourstate
+checks: check-floorplan check-fanout check-spares scan-shift fourstate power-up
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -137,6 +137,9 @@ scan-shift: $(BUILD_DIR)/3_place.odb
 
 fourstate:
 	scripts/fourstate.sh
+
+power-up:
+	scripts/power_up.sh
 
 # Equivalence proofs of mutants and gate enables that no port can see
 # Each proof must end in PASS. The entries of PROOF_COUNTEREXAMPLES apply a
@@ -179,13 +182,16 @@ signoff-base:
 
 final-checks:
 	@passed=0; failed=0; \
-	for step in check-floorplan check-fanout check-spares-final scan-shift-final fourstate check-em check-views clock-figures; do \
+	for step in check-floorplan check-fanout-final check-spares-final scan-shift-final fourstate power-up check-em check-views clock-figures; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
 	echo "final checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+check-fanout-final: $(BUILD_DIR)/6_final.odb
+	DATABASE=$< $(OPENROAD) scripts/check_fanout.tcl
 
 check-spares-final: $(BUILD_DIR)/6_final.odb
 	DATABASE=$< $(OPENROAD) scripts/check_spares.tcl
@@ -199,7 +205,7 @@ check-em: $(BUILD_DIR)/6_final.odb
 # Continuous integration
 # Every step runs even after an earlier one failed, and the last line counts
 # them in the form that CI reads.
-CI_STEPS := ci-model ci-vectors ci-signoff ci-flow ci-early check-floorplan check-fanout check-spares scan-shift fourstate
+CI_STEPS := ci-model ci-vectors ci-signoff ci-flow ci-early check-floorplan check-fanout check-spares scan-shift fourstate power-up
 
 ci:
 	@passed=0; failed=0; \
