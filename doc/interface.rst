@@ -398,12 +398,17 @@ register. It is either aligned or not aligned.
 The counter is not aligned after either reset and after the block leaves load
 mode. While it is not aligned, the first cycle with a marker becomes phase 0
 of an aligned crossing, and the crossing count starts at 0. From then on the
-phase advances every cycle. ``STATUS.ALIGNED`` shows the state.
+phase advances every cycle. ``STATUS.ALIGNED`` shows the state. It rises at
+the ``clk`` edge after the one that takes in the aligning marker. After a
+write that clears ``LOAD`` at edge P, it falls at edge P + 3, unless a marker
+taken in at edge P + 2 aligns the counter again.
 
 A crossing is functional when, in its phase-0 cycle, the counter is aligned
 or aligns, ``CONTROL.LOAD`` is 0, and the crossing is not cut by a
 realignment. The crossing control sees ``LOAD`` two compute cycles after the
-register changes, which you cannot observe at the register port. Only hits of
+register changes, which you cannot observe at the register port. After a
+write that clears ``LOAD`` at edge P, the first marker taken in at edge P + 2
+or later aligns the counter and begins the first functional crossing. Only hits of
 functional crossings are accepted, and only functional crossings send frames.
 A crossing that started functional completes, and its frame is sent whole,
 even when load mode is entered during it.
@@ -462,9 +467,9 @@ Load mode for the host
 A lane SRAM serves either the hits or the register port, and no crossing in
 flight may see a table or setting change. The accesses that change them
 therefore wait until no functional crossing is left in the pipeline.
-``STATUS.LOAD_ACTIVE`` rises in cycle c + 25, where c is the cycle of the last
-hit word of the last functional crossing, as under `Frame timing and
-latency`_. It never rises earlier than the third cycle after ``LOAD`` is set.
+``STATUS.LOAD_ACTIVE`` rises in cycle c + 25, where c - 2 is the phase-0
+cycle of the last crossing that started functional, also when a realignment
+then cut it. It never rises earlier than the third cycle after ``LOAD`` is set.
 While the counter is aligned, every crossing is functional until ``LOAD``
 takes effect, so ``LOAD_ACTIVE`` follows ``LOAD`` by 25 to 27 compute cycles.
 It falls one cycle after ``LOAD`` is cleared. After ``rst_n`` both are 1 at
@@ -549,13 +554,15 @@ same time step, and the testbench then accepts both outcomes.
        port is in reset or sees the compute reset
    * - register access performed
      - fourth ``clk`` edge after the capture edge, where the register
-       changes and done rises
+       changes and done rises, and a read returns the registers as they
+       stand before that edge
    * - lane-table access
      - the macro is accessed on the fifth ``clk`` edge after the capture
        edge, and done rises on the seventh
    * - load-only access while ``LOAD`` is 1 and ``LOAD_ACTIVE`` is 0
-     - performed once ``LOAD_ACTIVE`` rises, as under `Load mode for the
-       host`_
+     - performed at the first ``clk`` edge after the one at which
+       ``LOAD_ACTIVE`` rises. A lane-table access reaches its macro at the
+       second and raises done at the fourth.
    * - ``cfg_ack`` rises, request flag falls
      - third ``cfg_clk`` edge after done rises
    * - ``cfg_ack`` falls
@@ -785,9 +792,14 @@ edges of ``cfg_clk`` counted from the named edge of ``rst_n``.
    * - a request that you hold
      - Captured again after the reset, performed against the reset values
        and acknowledged, whether or not it was performed before. A write can
-       therefore take effect twice. After a short ``rst_n`` the compute
-       domain can also perform it once before the configuration side has
-       withdrawn it, and that answer is dropped.
+       therefore take effect twice.
+   * - request flag left high
+     - After ``rst_n`` the compute domain takes no access until it has
+       sampled the request flag low, and the flag is cleared at the third
+       edge after ``rst_n`` falls. A flag still high from before the reset,
+       or from power-up with any content in the holding registers, is
+       therefore never performed after the reset, also when ``rst_n`` ends
+       before that third edge.
    * - a lane-table write in progress
      - Performed whole or not at all. A write whose enable, address and data
        are at the macros before the first ``clk`` edge after ``rst_n`` falls
@@ -884,7 +896,14 @@ scan tester uses this, and the block keeps working, with these differences:
   access again as if it were captured as ``rst_n`` rises. A register access
   is then performed at the fourth ``clk`` edge after the rise, a lane-table
   access is done on the seventh, and ``cfg_ack`` follows as under
-  `Handshake timing`_.
+  `Handshake timing`_. If it had raised done, ``cfg_ack`` can still answer
+  with the read data from before the pulse, and the compute side can take
+  the access once more, so a write can take effect twice.
+* After ``rst_n`` the compute side takes the request flag as it stands,
+  without first sampling it low, so that such an access is taken again.
+  After a power-up in test mode the port's unreset request flag and holding
+  registers can therefore start an access that no host made. The scan
+  tester sets them by shift.
 
 Where requests meet
 ===================
@@ -921,6 +940,7 @@ shows it. The handshake, output timing and SRAM pin checks run in every run.
      - The event wins, and the bit stays set. A stray or missing marker sets
        ``MARKER_ERROR`` at the second ``clk`` edge after the edge that takes
        in the marker, and a write performed one edge later clears it.
+       ``REALIGNED`` is set at the same edge as ``MARKER_ERROR``.
      - ``markers``
    * - ``CONTROL.LOAD`` set in the middle of a crossing
      - A crossing that started functional completes with its frame. The

@@ -709,8 +709,8 @@ the clock while ``scan_en`` is high. The SRAMs are not scanned. Scan
 flip-flops and clock gates are in the netlist from the first placement,
 because they cost about 0.2 ns on each path and 11 to 13% of the area. The
 spare flip-flops (see the integration notes) are on the chains of their
-clock domain. Chains 0, 2 and 4 hold 751 flip-flops each, chains 1, 3, 5
-and 6 hold 752, and chain 7 holds 98, 5,359 in all.
+clock domain. The integration notes (section "Scan") give the chain
+lengths of the current release.
 
 The shift mode (``constraints/shift.sdc``) runs both clocks at 20 MHz as
 related clocks and holds only ``test_mode`` at 1. ``scan_en`` is free and has
@@ -726,7 +726,7 @@ Verification
 ============
 
 The reference model in ``model/`` defines every bit. Its unit tests
-(``model/test_djc_model.py``, 32 tests) check the table ends, the reciprocal
+(``model/test_djc_model.py``, 36 tests) check the table ends, the reciprocal
 never falling below 1/E, the exact single-hit results, the error bounds that
 the interface specification states, and the register and crossing rules.
 
@@ -870,83 +870,83 @@ Project scripts
 ---------------
 
 The project's own scripts cover what ``signoff`` does not measure. Each fails
-on a missing tool, file or report section. ``make checks`` runs the first
-four on the current placed database. ``make signoff`` runs the sign-off
-command and then ``make final-checks``, which repeats those four, with the
-scan shift on the final layout, and adds the grid current check, the view
-check and the clock figures. Sign-off's fault check damages copies of the
-database and the views with the scripts in ``tests/faults/`` (merged
-replicas, a turned macro, two swapped north pins, a moved abstract pin, a
-widened abstract obstruction and a shifted timing arc) and requires the
-fanout, floorplan, pin order, abstract and view checks to fail on them.
+on a missing tool, file or report section. ``make checks`` runs the floorplan,
+fanout, spare and scan shift checks on the current placed database, and the
+four-state and power-up simulations on the RTL. ``make signoff`` runs the
+sign-off command and then ``make final-checks``, which repeats them with the
+fanout, spare and scan shift checks on the final layout, and adds the grid
+current check, the view check and the clock figures. Sign-off's fault check
+damages copies of the database and the views with the scripts in
+``tests/faults/`` (merged replicas, a turned macro, two swapped north pins, a
+moved abstract pin, a widened abstract obstruction and a shifted timing arc)
+and requires the fanout, floorplan, pin order, abstract and view checks to
+fail on them. The README's table "Targets and results" gives each script's
+figures on the current release, with the run that gave them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 48 24
+   :widths: 30 70
 
    * - script
      - covers
-     - result (the final layout of release 1.2)
    * - ``scripts/check_fanout.tcl``
      - sinks of every register output through buffers, inverters and delay
        cells, against the limit of 24, with the reset synchronizers listed
-       apart
-     - pass on release 1.3's final layout (run c8), worst 23 sinks
+       apart; on the placed database in CI and ``make checks``, and on the
+       final database in ``make final-checks``
    * - ``scripts/check_floorplan.tcl``
      - utilization setting and value at the floorplan, 2:1 outline, macro
        orientation, corners and order, keep-outs and cells inside them,
        north-edge pin order and positions, pin sides, top routing layer,
        every flip-flop a scan flip-flop, eight chains of one domain each,
        chain ends, flip-flops off the chains
-     - pass on run c8, 53.4% at the floorplan (release 1.0: 53.1%)
    * - ``scripts/fourstate.sh``
      - an Icarus simulation of the RTL with the kit's SRAM and clock gate
        models from an all-unknown start, with table loading, traffic, a
        stray marker and a pulse of each reset, in which no control output
        (``frame_valid``, ``frame_start``, ``cfg_ack``, ``scan_out``) is
        unknown after reset and no data output is unknown while valid
-     - pass
+   * - ``scripts/power_up.sh``
+     - an Icarus simulation of the RTL (``tb/djc_power_up_tb.sv``) that
+       starts the register port's unreset request flag, compute-reset
+       copies and holding registers as a pending write (to
+       ``QUALITY_REJECT`` with either first copy, and to ``CONTROL`` with
+       bit 1), holds both resets for three cycles of their own clock, and
+       reads every register back against its reset value with no
+       ``cfg_ack`` outside the host's reads
    * - ``scripts/scan_shift/run.sh``
-     - the placed netlist simulated in Verilator, a pattern shifted through
-       all eight chains at 20 MHz, each chain's measured length compared
-       with the database, no inversion and one clock per chain
-     - pass on run c8's final layout, 8 chains, 5,247 flip-flops
+     - the netlist simulated in Verilator, a pattern shifted through all
+       eight chains at 20 MHz, each chain's measured length compared with
+       the database, no inversion and one clock per chain
    * - ``scripts/check_em.tcl``
      - every grid segment current of sign-off's IR-drop analysis against
        the technology LEF's ``DCCURRENTDENSITY``, each wire taken at the
        narrowest width of its rail on that layer and each via at the fewest
        cuts of its rail on that cut layer, so no limit is larger than the
        real one
-     - pass on run c8, worst segment at 9.9% of its limit
    * - ``scripts/pin_order_file.tcl``
      - the north-edge pin order file of the hand-off, read from the final
        layout, with every pin checked against the order, the 4.0 um pitch,
        the north edge and Metal4
-     - pass on the final layout of run c8, 183 pins
    * - ``scripts/power_sources.tcl``
      - the IR-drop feed points, generated from the floorplan where the
        chip's TopMetal2 straps (every 50 um, alternating ``VSS`` and
        ``VDD``, so 100 um for each rail) cross the block's TopMetal1 straps
        of the same net, written to ``signoff/djc_top.power.toml``
-     - generated from the 8-cone floorplan; 216 points on ``VSS`` and 207
-       on ``VDD``. Release 1.3's static drop is 0.071% (0.85 mV) at worst
-       (run c9).
    * - ``scripts/check_views.tcl``
      - the hand-off abstract's pins, sides, layers, order and obstructions
        against the final layout, and the slow and fast timing models, each
        in a chip-level context with the specified port budgets, against the
        block's flat timing at that corner, per port group, within 20 ps
-     - pass on the final layout of run c8, every group within 12.8 ps
    * - ``flow/abstract.tcl``
      - every obstruction of the written abstract against the area that
        release 1.0's abstract reserves (x from 20.16 to 1778.065 um, the
        full height, on every layer), then that area in its place
-     - pass on run c8, 6 obstructions held
    * - ``scripts/clock_figures.tcl``
      - insertion delay and skew of the ``clk`` and ``cfg_clk`` trees at the
-       slow and fast corners, registers and SRAM clock pins apart
-     - on run c8, ``clk`` registers 2.228 ns mean and 0.296 ns skew at the
-       slow corner
+       slow and fast corners, registers, spare flip-flops and SRAM clock
+       pins apart, failing above 0.25 ns of ``clk`` skew or on a spare
+       flip-flop outside its clock's register range widened by 0.1 ns
 
 The design is one flat level, so no flat timing script across a hierarchy is
 needed.
@@ -1185,32 +1185,8 @@ flip-flops are scan flip-flops on the compute chains.
 Releases
 ========
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 16 72
-
-   * - release
-     - commit
-     - content
-   * - 1.0
-     - 751b7dc
-     - the block at eight cones, built from RTL to GDS
-   * - 1.1
-     - 8fe687e
-     - ``JET_COUNT`` added as a functional ECO on release 1.0's routed
-       database: a hand-written patch of 183 logic cells, four clock and
-       three reset leaf buffers, placed with every release 1.0 cell locked
-       and routed incrementally (run record "Release 1.1: the delayed-jet
-       counter ECO")
-   * - 1.2
-     - 1474658
-     - release 1.1's function in the RTL, rebuilt from RTL to GDS with
-       release 1.0's floorplan, pin order, grid, clock plan and scripts, and
-       a bench and proofs that answer 19 of the 23 survivors of the review
-       draws (run record "Release 1.2: bench and rebuild")
-
-Each release is rebuilt from its own commit with ``make signoff`` in a clean
-clone beside the locked files. Release 1.1's commit also rebuilds release
-1.0 first, since its ECO starts from release 1.0's final database. The
-abstract (``views/djc_top.lef``) is the same file in all three releases, so
-the chip's floorplan takes any of them unchanged.
+The README's table "Releases" lists every release with its commit, what it
+holds and how it is rebuilt. Each release is rebuilt from its own commit
+with ``make signoff`` in a clean clone beside the locked files. The abstract
+(``views/djc_top.lef``) has been the same file since release 1.0, so the
+chip's floorplan takes any release unchanged.

@@ -8,6 +8,10 @@ LATENCY = 16
 LANES = 4
 TABLE_DEPTH = 512
 THRESHOLD_ENTRIES = 16
+# LOAD_ACTIVE: the model applies LOAD at once and counts LOAD_SETTLE_CYCLES
+# from the phase-0 cycle of the last crossing that started functional, so its
+# LOAD_ACTIVE follows host order only. The interface specification, "Load
+# mode for the host", gives the edge at which the block raises it.
 LOAD_SETTLE_CYCLES = 24
 RANKED_CONES = 3
 
