@@ -482,7 +482,24 @@ set skew_after [expr {$last - $first}]
 puts [format "balance: after round %d, registers %.3f to %.3f ns (skew %.3f ns, %.3f before), spare flip-flops %.3f to %.3f ns" \
   $round $first $last $skew_after $skew_before $spare_first $spare_last]
 write_stage_summary $stage
-if {$skew_after > $skew_before} {
+# The first round does the correction, and skew that grows there is a fault
+# of the round. A later round only refines, on branches that are already
+# within a few tens of picoseconds, so one that leaves the skew no smaller
+# is dropped: its input database and extraction become its output, and the
+# report of branches says so.
+if {$skew_after > $skew_before && $round == 1} {
   error [format "balance: skew grew from %.3f to %.3f ns in round %d" $skew_before $skew_after $round]
+}
+if {$skew_after >= $skew_before} {
+  file copy -force $build_dir/$input.odb $build_dir/$stage.odb
+  foreach corner $corners {
+    file copy -force $build_dir/${input}_$corner.spef $build_dir/${stage}_$corner.spef
+  }
+  set channel [open $report_dir/${stage}_branches.csv a]
+  puts $channel [format "# round %d dropped: skew %.3f ns after it, %.3f ns before; output is %s" \
+    $round $skew_after $skew_before $input]
+  close $channel
+  puts [format "balance: round %d dropped, skew %.3f ns is not below %.3f ns; %s.odb and its extraction are kept as %s" \
+    $round $skew_after $skew_before $input $stage]
 }
 puts "balance: round $round done in [expr {([clock seconds] - $start) / 60}] min"
