@@ -9,9 +9,10 @@ review of the architecture as built, R18 to R22 from the review of
 release 1.1's delayed-jet counter, made as an ECO, R23 to R26 from the
 review of release 1.3's power plan, R27 to R31 from the review of
 release 1.4's spare cells and scan-enable timing, R32 to R36 from the
-review of release 1.5's delayed-jet mask, made in metal only, and R37 to
+review of release 1.5's delayed-jet mask, made in metal only, R37 to
 R39 from the review of release 1.6, which folds the mask into the RTL and
-balances the clock tree again on the routed layout. Each fix is in the
+balances the clock tree again on the routed layout, and R40 and R41 from
+the review of release 1.6's reset and fanout rules, mended in release 1.7. Each fix is in the
 documents "Delayed-jet timing combiner: specification" and "Delayed-jet
 timing combiner: ports and registers", in the form in which it was built.
 
@@ -24,8 +25,9 @@ R22 they are those of run s5, the sign-off of release 1.1's ECO, and the run
 those of run c8, the release run of release 1.3, for R27 to R31 those of
 run c10, the release run of release 1.4, for R32 to R36 those of run
 c12, the release run of release 1.5, whose patch adds the bench run
-``jet_mask``, and for R37 to R39 those of run s17, sign-off with the release
-bars on release 1.6's working build.
+``jet_mask``, for R37 to R39 those of run s17, sign-off with the release
+bars on release 1.6's working build, and for R40 and R41 those of the
+release run of release 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -466,3 +468,30 @@ bars on release 1.6's working build.
        reads that extraction.
      - the balance rounds' logs and sign-off's routing and parasitics
        checks (run s17)
+   * - R40
+     - The register port's request flag, its two copies of the compute
+       reset and its holding registers have no reset, and the flag is
+       cleared at the third ``cfg_clk`` edge after ``rst_n`` falls. A
+       power-up with ``rst_n`` held for three ``clk`` cycles ends before
+       that edge, so the compute side takes a flag that powered up high and
+       performs whatever the holding registers hold, with no ``cfg_ack``:
+       ``QUALITY_REJECT`` then reads 0x1f, or a ``CONTROL`` write sets
+       ``JET_MASK`` while ``LOAD`` is held.
+     - high
+     - The compute side takes a request only once its synchronizer has
+       sampled the flag low since ``rst_n``. In test mode it takes the flag
+       as it stands, because a ``rst_n`` pulse between two ``cfg_clk``
+       edges leaves a captured request high and must still be answered.
+     - ``make power-up`` (``tb/djc_power_up_tb.sv``), which fails on
+       release 1.6's RTL in all three cases; the bench runs
+       ``compute_reset`` and ``test_mode``
+   * - R41
+     - The fanout check read the placed database only, while the clock-tree
+       and global-route repairs cloned gates afterwards. A clone joins the
+       input nets of the gate that it copies, so each register that drives
+       that gate gains a sink, and a final layout above the limit of 24
+       would pass.
+     - medium
+     - The final checks run the fanout check on the final database, and
+       the repairs after placement no longer clone gates.
+     - ``make check-fanout-final`` in the release run's final checks

@@ -4,9 +4,9 @@ source flow/setup.tcl
 set start [clock seconds]
 set ::clock_tree_built 1
 set round $::env(BALANCE_ROUND)
-set input [expr {$round == 1 ? "5_route" : "5_balance_[expr {$round - 1}]"}]
+set input_stage [expr {$round == 1 ? "5_route" : "5_balance_[expr {$round - 1}]"}]
 set stage 5_balance_$round
-open_stage $build_dir/$input.odb
+open_stage $build_dir/$input_stage.odb
 source flow/backend.tcl
 source flow/branches.tcl
 set block [ord::get_db_block]
@@ -18,9 +18,9 @@ set_routing_rules
 # router then refuses (DRT-1010), so the extraction of the round before is
 # read instead.
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/${input}_$corner.spef
+  read_spef -corner $corner $build_dir/${input_stage}_$corner.spef
 }
-puts "balance: round $round reads $input.odb and its parasitics"
+puts "balance: round $round reads $input_stage.odb and its parasitics"
 
 # Measure the branches
 # Each branch's mean late arrival is the slow corner's, since that corner
@@ -370,7 +370,7 @@ puts "balance: $corrected branches corrected, $added cells added, $removed remov
 if {!$global_route_open} {
   save_stage $stage
   foreach corner $corners {
-    file copy -force $build_dir/${input}_$corner.spef $build_dir/${stage}_$corner.spef
+    file copy -force $build_dir/${input_stage}_$corner.spef $build_dir/${stage}_$corner.spef
   }
   puts "balance: round $round changed nothing, done in [expr {([clock seconds] - $start) / 60}] min"
   exit
@@ -491,15 +491,15 @@ if {$skew_after > $skew_before && $round == 1} {
   error [format "balance: skew grew from %.3f to %.3f ns in round %d" $skew_before $skew_after $round]
 }
 if {$skew_after >= $skew_before} {
-  file copy -force $build_dir/$input.odb $build_dir/$stage.odb
+  file copy -force $build_dir/$input_stage.odb $build_dir/$stage.odb
   foreach corner $corners {
-    file copy -force $build_dir/${input}_$corner.spef $build_dir/${stage}_$corner.spef
+    file copy -force $build_dir/${input_stage}_$corner.spef $build_dir/${stage}_$corner.spef
   }
   set channel [open $report_dir/${stage}_branches.csv a]
   puts $channel [format "# round %d dropped: skew %.3f ns after it, %.3f ns before; output is %s" \
-    $round $skew_after $skew_before $input]
+    $round $skew_after $skew_before $input_stage]
   close $channel
   puts [format "balance: round %d dropped, skew %.3f ns is not below %.3f ns; %s.odb and its extraction are kept as %s" \
-    $round $skew_after $skew_before $input $stage]
+    $round $skew_after $skew_before $input_stage $stage]
 }
 puts "balance: round $round done in [expr {([clock seconds] - $start) / 60}] min"
