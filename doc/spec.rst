@@ -1102,7 +1102,10 @@ folder:
   ``compute_ready`` to 1 in ``ack_set`` (mutant 108 of seed 3) never changes
   ``cfg_ack`` or ``cfg_rdata``. The proof assumes what the specified clocks
   give: at most four ``clk`` edges between two ``cfg_clk`` edges. With free
-  clocks it finds a counterexample, as it should. For ``shift_lookup``
+  clocks the claim is proved as well, because the compute side takes no
+  request after ``rst_n`` until it has sampled the request flag low, and
+  ``compute_ready`` stuck at 1 in ``ack_clear`` gives a counterexample, as
+  it should. For ``shift_lookup``
   loaded on the other phase (mutant 98 of seed 5) it proves the parts, and
   their composition is argued.
 * ``formal/moment/run.sh`` turns the moment unit's data registers into wires,

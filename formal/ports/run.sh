@@ -61,7 +61,7 @@ cones() {
 echo "Seed 3 mutant 108, compute_ready in ack_set"
 check ack_set_proof ack_set.sby proof PASS
 check ack_set_reach ack_set.sby reach PASS
-check ack_set_free_clocks ack_set.sby free_clocks FAIL
+check ack_set_free_clocks ack_set.sby free_clocks PASS
 check ack_set_ack_clear_mutant ack_set.sby ack_clear_mutant FAIL
 
 echo "Seed 5 mutant 98, phase[0] in shift_lookup"
