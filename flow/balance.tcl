@@ -371,6 +371,7 @@ if {!$global_route_open} {
   save_stage $stage
   foreach corner $corners {
     file copy -force $build_dir/${input_stage}_$corner.spef $build_dir/${stage}_$corner.spef
+    file mtime $build_dir/${stage}_$corner.spef [clock seconds]
   }
   puts "balance: round $round changed nothing, done in [expr {([clock seconds] - $start) / 60}] min"
   exit
@@ -491,9 +492,15 @@ if {$skew_after > $skew_before && $round == 1} {
   error [format "balance: skew grew from %.3f to %.3f ns in round %d" $skew_before $skew_after $round]
 }
 if {$skew_after >= $skew_before} {
+  # file copy keeps the source's time, which is older than this stage's
+  # stamp, so the copies take the present time or make would run the round
+  # again for every later target.
+  set now [clock seconds]
   file copy -force $build_dir/$input_stage.odb $build_dir/$stage.odb
+  file mtime $build_dir/$stage.odb $now
   foreach corner $corners {
     file copy -force $build_dir/${input_stage}_$corner.spef $build_dir/${stage}_$corner.spef
+    file mtime $build_dir/${stage}_$corner.spef $now
   }
   set channel [open $report_dir/${stage}_branches.csv a]
   puts $channel [format "# round %d dropped: skew %.3f ns after it, %.3f ns before; output is %s" \
