@@ -1159,11 +1159,28 @@ Weaknesses and open points
      - The placer spreads each cone's accumulator over about 900 um in
        bit slices, because the lanes' broadcast and the rank unit's
        selects join equal bits of all cones. The carry chain of the 30-bit
-       ``E*t*t`` sum then crosses the block. It was the worst setup path of
-       releases 1.0 and 1.1. In release 1.2 the worst is a ``JET_COUNT``
-       write into the counter's top bit, with 0.336 ns to spare.
+       ``E*t*t`` sum then crosses the block. In release 1.7 it is the worst
+       setup path again: from ``crossing.clear_leaf[26]`` into
+       ``g_cone[6].accumulator.acc_moment2[29]``, with 0.192 ns to spare
+       (run c17).
    * - register fanout
-     - 23 on release 1.2's final layout, against the limit of 24
+     - 23 on release 1.7's placed layout and 24 on its final layout, against
+       the limit of 24 (run c16). The 24th sink of
+       ``g_lane[0].lane_input.cal_accept`` is an antenna diode that routing
+       added, which the check counts like any input pin, so the final layout
+       has no margin.
+   * - the lost-request branch of ``djc_regs``
+     - A request flag can fall while the compute side is busy with it only
+       in test mode, after a ``rst_n`` pulse that the configuration side
+       sees, since outside test mode the compute side takes no request
+       after ``rst_n`` until it has seen the flag low. No bench run makes
+       that case, so the branch that notes the lost request is the one line
+       and branch that coverage leaves unreached (run c17).
+   * - test-mode power-up
+     - In test mode the compute side takes the request flag as it stands
+       after ``rst_n``, so after a power-up in test mode the port's unreset
+       state can start an access that no host made, until the scan tester
+       has set it by shift.
 
 Delayed-jet counter
 ===================

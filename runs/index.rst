@@ -13,7 +13,7 @@ runs of release 1.1, with the flow's own timing. Rows m are mutant draws and
 rows f runs of ``make proofs``. Row b is a power breakdown, and rows a the
 runs of release 1.3's power measures, each judged by sign-off's power and
 timing checks alone. Row g is a fault run, and rows q reports on finished
-builds. Rows r9 to c11, r11 to s13, q1 and q2 are release 1.4's, rows b15 to c15 release 1.5's, and rows f8 to s17 release 1.6's. From run p7 on
+builds. Rows r9 to c11, r11 to s13, q1 and q2 are release 1.4's, rows b15 to c15 release 1.5's, rows f8 to s17 release 1.6's, and rows s18 to c17 release 1.7's. From run p7 on
 the flow extracts and times its corners as sign-off does. Release 1.2 changed
 the RTL once more, to release 1.1's function, which the lock holds.
 
@@ -1046,3 +1046,103 @@ reset of the signals that reach the SRAM pins.
      - 0
      - 763,957
      - `Release 1.6: the mask in the RTL, and the routed clock balance <release-1.6.rst>`_
+   * - s18
+     - 8
+     - signoff --only lock,design,bench,coverage,mutants on the power-up mend (7181e61's RTL): 5 passed; 30 of 30 and 20 of 20 mutants, 99.7% of lines, 99.5% of branches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.7: the power-up mend and the final fanout check <release-1.7.rst>`_
+   * - q6
+     - 8
+     - make power-up: 3 of 3 cases fail on release 1.6's djc_regs.sv (QUALITY_REJECT 0x1f, CONTROL 0x3) and pass on 7181e61's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.7: the power-up mend and the final fanout check <release-1.7.rst>`_
+   * - r17
+     - 8
+     - working build, 7181e61 to f264141: balance 0.521, 0.237 ns, round 2 at 0.238 ns stopped, then dropped; ECO, final layout, views
+     - +0.192
+     - 
+     - +0.052
+     - 
+     - 0
+     - 763,222
+     - `Release 1.7: the power-up mend and the final fanout check <release-1.7.rst>`_
+   * - s19
+     - 8
+     - signoff on r17 at f264141: 31 passed, rebuilt failed on the timing models and spare map of release 1.6; record 19 of 19, faults 14 of 14, goals 9 of 9
+     - +0.192
+     - 
+     - +0.026
+     - 
+     - 0
+     - 763,222
+     - `Release 1.7: the power-up mend and the final fanout check <release-1.7.rst>`_
+   * - s20
+     - 8
+     - signoff --record --only bench, size, placement, routing, power, slack, constrained and exceptions on r17: 8 passed; 24.902 mW, 34,679 cells
+     - +0.192
+     - 
+     - +0.026
+     - 
+     - 
+     - 763,222
+     - `Release 1.7: the power-up mend and the final fanout check <release-1.7.rst>`_
+   * - q7
+     - 8
+     - reports on r17: fanout at each stage (23 to 4_cts, 24 from 5_route, an antenna diode), clock figures (clk skew 0.233 ns), shift paths (crossing hold 0.026 and 0.207 ns fast), views (17.1 ps), check-em 11.2%, scan shift
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.7: the power-up mend and the final fanout check <release-1.7.rst>`_
+   * - f9
+     - 8
+     - make proofs on the power-up mend: 15 passed, 2 failed (ack_set_free_clocks proved where a counterexample was expected; the moment driver's three upstream time-outs); regs_threshold_gate in 836 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.7: the power-up mend and the final fanout check <release-1.7.rst>`_
+   * - f9b
+     - 8
+     - formal/ports/run.sh with ack_set_free_clocks expecting a proof: PROOFS PASSED
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.7: the power-up mend and the final fanout check <release-1.7.rst>`_
+   * - c16
+     - 8
+     - make THREADS=8 signoff in a fresh clone of bd8c411: build, sign-off and the nine final checks
+     - +0.192
+     - 
+     - +0.026
+     - 
+     - 0
+     - 763,222
+     - `Release 1.7: the power-up mend and the final fanout check <release-1.7.rst>`_
+   * - c17
+     - 8
+     - signoff --release on c16
+     - +0.192
+     - 
+     - +0.026
+     - 
+     - 0
+     - 763,222
+     - `Release 1.7: the power-up mend and the final fanout check <release-1.7.rst>`_

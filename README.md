@@ -18,7 +18,7 @@ The SRAM pairs sit at the north corners with their pins facing south, the hit
 and frame pins fill the north edge between them, and the register port, clocks
 and scan pins are on the south edge. The vertical lines are the TopMetal1
 supply straps. The picture is `doc/layout.png`, written by `make
-layout-picture` from release 1.6's final layout (run r16c).
+layout-picture` from release 1.7's final layout (run c16).
 [doc/spares.png](doc/spares.png) marks the 56 spare-cell groups on the same
 layout (`make spare-picture`).
 
@@ -32,47 +32,108 @@ layout (`make spare-picture`).
 | 1.3 | ce8f02c | release 1.2's function at 57% of its power: clock gates on each cone's XB pair and on `JET_COUNT`, a clock tree of `buf_4` leaves under a `buf_8` trunk, and downsizing in the ECO stage, with release 1.0's floorplan, pin order, grid and abstract | `make signoff` in a clean clone of ce8f02c ([runs/release-1.3.rst](runs/release-1.3.rst)); its sign-off figures, records and documents followed in later commits |
 | 1.4 | c6b6853 | release 1.3 with 56 spare-cell groups for metal-only changes and `scan_en` timed in the shift mode; 24.965 mW, setup +0.279 ns, hold +0.048 ns, `clk` skew 0.289 ns (runs c10, c11) | `make signoff` in a clean clone of c6b6853, with the record and views of bab35dc ([runs/release-1.4.rst](runs/release-1.4.rst)); its records, documents and two report scripts followed in later commits |
 | 1.5 | 20600e5 | `CONTROL[1]` `JET_MASK` as a metal-only change on release 1.4's final database: 11 spares rewired, no cell added, removed, moved or resized, Via1 to Metal5 changed and the merged Metal1 layer unchanged; 24.966 mW, setup +0.279 ns, hold +0.048 ns, `clk` skew 0.289 ns with the mask register (runs c14, c15) | `make signoff` in a clean clone of 20600e5, which builds release 1.4, signs it off, and then makes and signs off the change ([runs/release-1.5.rst](runs/release-1.5.rst)); its records and documents followed in later commits |
-| 1.6 (candidate) | 1ec6070 | release 1.5's function in the RTL, rebuilt from RTL to GDS with release 1.4's floorplan, pin order, grid, spare grid, scan plan and abstract; `buf_4` leaves where slew allows, spare branches balanced below their gates, and the `clk` branches balanced again on the routed layout; 24.970 mW, setup +0.195 ns, hold +0.012 ns, `clk` skew 0.225 ns (runs r16c, s16, s17, q4) | not yet released: signed off on the working build; `make signoff` in a fresh clone has not been run ([runs/release-1.6.rst](runs/release-1.6.rst)) |
+| 1.6 (not released) | 1ec6070 | release 1.5's function in the RTL, rebuilt from RTL to GDS with release 1.4's floorplan, pin order, grid, spare grid, scan plan and abstract; `buf_4` leaves where slew allows, spare branches balanced below their gates, and the `clk` branches balanced again on the routed layout; signed off on a working build only (runs r16c, s17) | not released: no `make signoff` in a fresh clone was run, and release 1.7 takes its place ([runs/release-1.6.rst](runs/release-1.6.rst)) |
+| 1.7 | bd8c411 | release 1.6 with the register port's power-up mend: the compute side takes no access after `rst_n` until it has seen the request flag low; the fanout check on the final layout, and no gate cloning after placement; 24.902 mW, setup +0.192 ns, hold +0.026 ns, `clk` skew 0.233 ns (runs c16, c17) | `make signoff` in a clean clone of bd8c411 ([runs/release-1.7.rst](runs/release-1.7.rst)); its records and documents followed in later commits |
 
 Each clone must sit beside the locked files of its own time: the lock check
 of release 1.0 or 1.1 fails against release 1.2's locked RTL, which holds the
-counter. The abstract `views/djc_top.lef` is the same file in all seven
-releases, so the chip's floorplan takes any of them unchanged. Release 1.4
+counter. The abstract `views/djc_top.lef` is the same file in every
+release, so the chip's floorplan takes any of them unchanged. Release 1.4
 changes the scan chain lengths, so the chip's scan test must take its new
 shift counts (integration notes, section "Scan"). Release 1.5 keeps them,
 but changes what four flip-flops capture, so the chip's scan patterns must
 be made again from its netlist (integration notes, section "Release 1.5").
-Release 1.6 is a new full mask set with the same abstract and pin file, and
+Release 1.7 is a new full mask set with the same abstract and pin file, and
 new timing models, spare map and chain lengths (integration notes, section
-"Release 1.6").
+"Release 1.7").
 
-## Targets and results, release 1.6
+## Targets and results, release 1.7
 
-Figures are from run s17, `signoff run signoff/djc_top.toml --release` on
-the working build r16c, and from its final checks (run q4), unless another
-run is named. The working build was made on 8 threads from the committed
-flow, and s17 gave SIGNOFF PASS with 32 checks, nothing open, faults 14 of
-14 and record 19 of 19. A `make signoff` in a fresh clone at one commit has
-not been run for release 1.6, so it is not released yet.
+Figures are from run c17, `signoff run signoff/djc_top.toml --release` on
+the build of run c16, and from c16's final checks, unless another run is
+named. c16 is `make THREADS=8 signoff` in a fresh clone of bd8c411 beside
+the locked files, with nothing changed while it ran.
 
 | target (requirements, release plan) | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner (goal `setup_slack_ns`) | at least +0.10 ns | +0.195 ns, func and load | s17 |
-| hold, both corners | no negative slack, in every mode | +0.051 ns fast in func and load, +0.012 ns fast in shift, +0.187 ns slow | s17 |
-| power on the workload (goal `power_mw`) | at most 25.0 mW | 24.970 mW | s17 |
-| clock network power (goal `clock_power_mw`) | at most 8.8 mW | 8.693 mW | s17 |
-| `clk` skew over every register, slow corner | at most 0.25 ns | 0.225 ns over 5,154 register clock pins | `scripts/clock_figures.tcl`, q4 |
-| spare flip-flop clock arrival, slow corner | within the registers' range widened by 0.1 ns | 110 on `clk` at 2.403 to 2.494 ns (registers 2.327 to 2.551 ns), 2 on `cfg_clk` at 2.566 ns (registers 2.530 to 2.590 ns) | q4 |
-| latency, throughput | 16 cycles constant; 4 hits a cycle; one frame a crossing | 16, spread 0; 4; 1 | s17 |
-| bench, coverage and mutants on the folded RTL | every run; 90%; 85% and 70% | 16 of 16 items on the RTL, 24 of 24 on both netlists; 100% of lines and branches; 30 of 30 and 20 of 20 caught, 4 and 1 more proved equivalent | s17 |
-| register fanout | at most 24 sinks | 23 | q4 |
-| die, pins, abstract | release 1.0's outline; LEF and pin file equal to `views/` byte for byte | equal (rebuilt check; LEF compared byte for byte) | s17, r16c |
-| timing models | within 20 ps of the flat timing | within 13.5 ps | `scripts/check_views.tcl`, q4 |
-| spares | 56 groups of 21 cells on release 1.4's grid, none used; every cell within 120 um | 56 groups, none used; 88.79 um at worst | `scripts/check_spares.tcl`, q4 |
-| scan | every flip-flop on the 8 chains; compute chains within one flip-flop | 5,360 on chains; 7 compute chains of 752, configuration chain of 96 | q4 |
-| IR drop, grid currents | 1.5% per rail; DC current limits | 0.073%; worst segment at 11.4% | s17; `scripts/check_em.tcl`, q4 |
-| DRC, LVS, antennas | no marker, no waiver | 0 markers; LVS clean; antennas clean | s17 |
-| `make proofs` | every proof ends as listed | 15 passed, 2 failed (time-outs) | f8 |
+| setup, slow corner (goal `setup_slack_ns`) | at least +0.10 ns | +0.192 ns, func and load | c17 |
+| hold, both corners | no negative slack, in every mode | +0.052 ns fast in func and load, +0.026 ns fast in shift, +0.107 ns slow in shift | c17 |
+| power on the workload (goal `power_mw`) | at most 25.0 mW | 24.902 mW | c17 |
+| clock network power (goal `clock_power_mw`) | at most 8.8 mW | 8.641 mW | c17 |
+| `clk` skew over every register, slow corner | at most 0.25 ns | 0.233 ns over 5,157 register clock pins | `scripts/clock_figures.tcl`, c16 |
+| spare flip-flop clock arrival, slow corner | within the registers' range widened by 0.1 ns | 106 on `clk` at 2.556 to 2.694 ns (registers 2.490 to 2.723 ns), 6 on `cfg_clk` at 2.452 to 2.462 ns (registers 2.433 to 2.516 ns) | c16 |
+| latency, throughput | 16 cycles constant; 4 hits a cycle; one frame a crossing | 16, spread 0; 4; 1 | c17 |
+| bench, coverage and mutants | every run; 90%; 85% and 70% | 16 of 16 items on the RTL, 24 of 24 on both netlists; 99.7% of lines and 99.5% of branches; 30 of 30 and 20 of 20 caught, 4 and 1 more proved equivalent | c17 |
+| power-up with the shortest resets (`make power-up`) | no access that the host did not make; every register at its reset value | 3 of 3 cases pass; all 3 fail on release 1.6's RTL | c16; q6 |
+| register fanout, placed and final layout | at most 24 sinks | 23 placed, 24 final (an antenna diode is the 24th sink) | `scripts/check_fanout.tcl`, c16 |
+| die, pins, abstract | release 1.0's outline; LEF and pin file equal to `views/` byte for byte | equal (rebuilt check) | c17 |
+| timing models | within 20 ps of the flat timing | within 17.1 ps | `scripts/check_views.tcl`, c16 |
+| spares | 56 groups of 21 cells on release 1.4's grid, none used; every cell within 120 um | 56 groups, none used; 91.51 um at worst | `scripts/check_spares.tcl`, c16 |
+| scan | every flip-flop on the 8 chains; compute chains within one flip-flop | 5,363 on chains; compute chains of 751 and 752, configuration chain of 100 | c16 |
+| IR drop, grid currents | 1.5% per rail; DC current limits | 0.059%; worst segment at 11.2% | c17; `scripts/check_em.tcl`, c16 |
+| DRC, LVS, antennas | no marker, no waiver | 0 markers; LVS clean; antennas clean | c17 |
+| `make proofs` | every proof ends as listed | 15 passed, 2 failed: the ports driver on an expectation that this release changes, which passes when run again with it (f9b), and the moment driver's three upstream time-outs | f9, f9b |
+
+## Release 1.7
+
+Release 1.7 is release 1.6 with two mends, rebuilt from RTL to GDS with
+release 1.4's floorplan, pin order, grid, spare grid, scan plan and
+abstract.
+
+- Power-up (`rtl/djc_regs.sv`): the register port's request flag, its two
+  copies of the compute reset and its holding registers have no reset, and
+  a `rst_n` of three `clk` cycles ends before the configuration side clears
+  the flag. The compute side then took a flag that powered up high and
+  performed what the holding registers held. It now takes a request only
+  once its synchronizer has sampled the flag low since `rst_n` (three
+  flip-flops); in test mode it takes the flag as it stands, as the
+  documented `rst_n` pulse between two `cfg_clk` edges requires. The
+  interface specification gives the new outcome under "Compute reset" and
+  "Test mode". `make power-up` (`tb/djc_power_up_tb.sv`) forces that
+  power-up state and reads every register back; it fails on release 1.6's
+  RTL (q6) and runs in CI and in the final checks.
+- Fanout: the final checks run the fanout check on the final database, and
+  CI keeps the placed one. The setup repairs of the tree stage and of global
+  routing no longer clone gates, since a clone gives each register that
+  drives the copied gate one more sink. The final layout's worst is 24, one
+  of them an antenna diode.
+- Balance: a round after the first that leaves the skew no smaller is
+  dropped, and its input is handed on. In c16 round 1 took the skew from
+  0.521 to 0.237 ns and round 2 was dropped at 0.238 ns.
+- `formal/ports`: the `ack_set` claim is now proved with free clocks too.
+
+| figure | release 1.6 (working build, s17, q4) | release 1.7 (c17, c16) |
+|---|---|---|
+| power on the workload | 24.970 mW | 24.902 mW |
+| clock network | 8.693 mW | 8.641 mW |
+| setup, slow corner / hold, fast corner | +0.195 / +0.012 ns | +0.192 / +0.026 ns |
+| `clk` skew, slow | 0.225 ns | 0.233 ns |
+| mean `clk` insertion, slow | 2.437 ns | 2.606 ns |
+| register fanout, final layout | not checked | 24 |
+
+The run record is [runs/release-1.7.rst](runs/release-1.7.rst).
+
+Open:
+
+- `make proofs`: the moment driver keeps its three upstream time-outs, so
+  its bound on the moment sums stays an assumption.
+- Test mode: after a power-up in test mode the port's unreset state can
+  still start an access until the scan tester sets it by shift.
+- The branch of `djc_regs` that notes a request lost while busy is reached
+  only in test mode after a `rst_n` pulse that the configuration side sees;
+  no bench run makes it (coverage 99.7% of lines, 99.5% of branches).
+- The final fanout is at the limit of 24, with an antenna diode counted.
+- `clk` skew 0.233 ns leaves 0.017 ns to the 0.25 ns bar, and in shift and
+  capture `clk` may lag `cfg_clk` by only 0.026 ns at the pins (integration
+  notes, "Scan").
+- No scan pattern set is made; the chip must make its patterns from the
+  release 1.7 netlist.
+- The bench gaps of release 1.6 stand: the mask's edge in 911 of the
+  `jet_mask` run's words is left to the bench's port-timing check, and a
+  `CONTROL` write held through `cfg_rst_n` with bit 1 set, and the mask in
+  test mode, are not run.
+
+Nothing stands in `signoff/pending` or `tb/pending`.
 
 ## Release 1.6
 
@@ -507,7 +568,7 @@ bench vectors are current, runs `signoff run --only
 lock,design,bench,coverage,mutants`, takes the flow through placement, runs
 `signoff run --early` on the placed database, and runs the project's own
 checks (floorplan and scan rules, register fanout, spare rules, scan shift,
-four-state simulation).
+four-state simulation, power-up simulation).
 
 | target | what it does |
 |---|---|
@@ -523,7 +584,8 @@ four-state simulation).
 | `make tree-power branch-means` | reports: the tree cells' power by kind at the tree stage, for comparing attempts before routing, and each `clk` branch's mean arrival by estimate and extracted; `scripts/tree_census.tcl` counts the tree's cells by role |
 | `make spare-picture layout-picture` | `doc/spares.png` and `doc/layout.png` from the final layout |
 | `make proofs` | the equivalence proofs of mutants that no port can see, and of the clock gates (not in CI; about 50 minutes) |
-| `make signoff` | the build to GDS, views, pin file and spare map, `signoff run signoff/djc_top.toml`, then the eight final checks (floorplan and scan rules, register fanout, spare rules, scan shift, four-state simulation, grid currents, view check, clock figures); not the proofs or the reports |
+| `make power-up` | the power-up simulation of the register port's unreset state (`tb/djc_power_up_tb.sv`, Icarus) |
+| `make signoff` | the build to GDS, views, pin file and spare map, `signoff run signoff/djc_top.toml`, then the nine final checks (floorplan and scan rules, register fanout on the final layout, spare rules, scan shift, four-state and power-up simulations, grid currents, view check, clock figures); not the proofs or the reports |
 
 Each stage writes its database under `build/djc_top/` and reruns only when
 the content of its inputs or settings changes. The thread count is a setting
