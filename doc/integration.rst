@@ -410,12 +410,12 @@ stands under a blockage that covers its pins.
    on Metal1. Release 1.5's route changed it in 14 slivers this way. Its
    ECO put each such via back at the base release's place on its pin, or
    inside a pin that had none, and joined it with a Metal2 jog, then
-   compared the merged Metal1 of the two GDS files. Both scripts stay at
-   release 1.5's commit (20600e5), as ``eco/jet_mask_vias.py`` and
-   ``scripts/check_metal1.py``, with the fault that fails the Metal1 check.
-   They are not on the main line, because with no change to compare
-   they have nothing to run on. Take them into the change's own flow, with
-   its sign-off configuration's excepted nets.
+   compared the merged Metal1 of the two GDS files. Both scripts,
+   ``eco/jet_mask_vias.py`` and ``scripts/check_metal1.py``, are in the
+   tree with the rest of release 1.5's change and the fault that fails the
+   Metal1 check, outside the build and CI; they run at release 1.5's commit
+   (20600e5). Take them into the change's own flow, with its sign-off
+   configuration's excepted nets.
 #. Sign the change off as a new release, with the frozen base layers and the
    antenna check.
 

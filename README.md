@@ -607,3 +607,4 @@ different count reruns the flow.
 | `views/` | the committed hand-off views, each written by the flow |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `eco/`, `scripts/check_metal1.py`, `scripts/check_metal1_nets.tcl`, `signoff/djc_top_jet_mask.toml`, `tests/faults/add_metal1_shape.py` | release 1.5's metal-only change: its patch, ECO and Via1 scripts, Metal1 check, sign-off configuration and fault. Outside the build and CI; they run at 20600e5, whose Makefile includes `eco/jet_mask.mk` |
