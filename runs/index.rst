@@ -1128,7 +1128,7 @@ reset of the signals that reach the SRAM pins.
      - `Release 1.7: the power-up mend and the final fanout check <release-1.7.rst>`_
    * - c16
      - 8
-     - make THREADS=8 signoff in a fresh clone of bd8c411: build, sign-off and the nine final checks
+     - make THREADS=8 signoff in a fresh clone of bd8c411, 81 min: balance 0.521, 0.237 ns, round 2 dropped at 0.238 ns; signoff SIGNOFF PASS, 32 checks; final checks 9 passed, 0 failed (fanout 24 on the final layout, clk skew 0.233 ns, views 17.1 ps, check-em 11.2%, spares 91.51 um, power-up 3 of 3); then make shift-paths (crossing hold 0.026 and 0.207 ns, fast); timing models, spare map and clock figures equal to r17's
      - +0.192
      - 
      - +0.026
@@ -1138,7 +1138,7 @@ reset of the signals that reach the SRAM pins.
      - `Release 1.7: the power-up mend and the final fanout check <release-1.7.rst>`_
    * - c17
      - 8
-     - signoff --release on c16
+     - signoff --release on c16's build at f8fe31d: SIGNOFF PASS, 32 checks, faults 14 of 14, record 19 of 19, goals 9 of 9, rebuilt 6 of 6; 24.902 mW, clock 8.641 mW, IR drop 0.059%, clk skew 0.233 ns, hold +0.026 ns (shift, fast); mutants 30 of 30 and 20 of 20; coverage 99.7% of lines, 99.5% of branches; 0 DRC markers, LVS clean
      - +0.192
      - 
      - +0.026

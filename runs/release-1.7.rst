@@ -118,6 +118,14 @@ driver alone with the new expectation: PROOFS PASSED.
 Sign-off
 ========
 
+c16 (``make THREADS=8 signoff`` in a fresh clone of bd8c411, 81 min): the
+sign-off step gave SIGNOFF PASS with 32 checks, and the final checks 9
+passed, 0 failed. Its timing models, spare map, clock figures and view check
+equal r17's byte for byte. Its GDS has r17's size and differs in 1,266
+of its 50,523,490 bytes; those bytes were not examined further.
+c17 (``--release`` on c16's build, from a clone of f8fe31d): SIGNOFF PASS,
+32 checks, faults 14 of 14, record 19 of 19, goals 9 of 9, rebuilt 6 of 6.
+
 s19 (``signoff run`` on r17 at f264141): 31 passed, ``rebuilt`` failed on the
 two timing models and the spare map, which were still release 1.6's. s20
 (``--record --only bench,size,placement,routing,power,slack,constrained,exceptions``
