@@ -857,8 +857,9 @@ hold ``hits_per_cycle`` at 4.0 or more, ``frames_per_crossing`` at exactly
      - every bench run passes, ``hits_per_cycle`` 4.0,
        ``frames_per_crossing`` 1.0, ``latency_cycles`` 16,
        ``latency_spread_cycles`` 0. 30 of 30 mutants caught over all
-       modules and 20 of 20 in control logic (run s7). 100% of lines and
-       of branches covered.
+       modules and 20 of 20 in control logic, 99.7% of lines and 99.5% of
+       branches covered (run c17); the one line not reached is under
+       "Weaknesses and open points".
    * - ``--only mutants`` with ``--seed 2`` to ``--seed 10`` (run m4)
      - 27 to 30 of 30 over all modules and 18 to 19 of 20 in control
        logic. The survivors of seeds 2 to 7 are each caught by a test or
