@@ -788,7 +788,9 @@ edges of ``cfg_clk`` counted from the named edge of ``rst_n``.
        compute domain has long been running. A request that you raise just
        after ``rst_n`` falls can still be captured at the first or second
        edge. Its flag is then cleared at the third edge like any other, and
-       the port is idle again as under `Handshake timing`_.
+       the port is idle again as under `Handshake timing`_. After a short
+       ``rst_n``, one captured at the second edge can still be performed
+       once after the reset, without ``cfg_ack``.
    * - a request that you hold
      - Captured again after the reset, performed against the reset values
        and acknowledged, whether or not it was performed before. A write can

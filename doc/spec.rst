@@ -1171,12 +1171,12 @@ Weaknesses and open points
        added, which the check counts like any input pin, so the final layout
        has no margin.
    * - the lost-request branch of ``djc_regs``
-     - A request flag can fall while the compute side is busy with it only
-       in test mode, after a ``rst_n`` pulse that the configuration side
-       sees, since outside test mode the compute side takes no request
-       after ``rst_n`` until it has seen the flag low. No bench run makes
-       that case, so the branch that notes the lost request is the one line
-       and branch that coverage leaves unreached (run c17).
+     - A request flag can fall while the compute side is busy with it in
+       test mode, after a ``rst_n`` pulse that the configuration side sees,
+       and also outside test mode, for a lane-table access captured at the
+       second ``cfg_clk`` edge after a short ``rst_n`` falls. No bench run
+       makes either case, so the branch that notes the lost request is the
+       one line and branch that coverage leaves unreached (run c17).
    * - test-mode power-up
      - In test mode the compute side takes the request flag as it stands
        after ``rst_n``, so after a power-up in test mode the port's unreset

@@ -120,8 +120,10 @@ Open:
 - Test mode: after a power-up in test mode the port's unreset state can
   still start an access until the scan tester sets it by shift.
 - The branch of `djc_regs` that notes a request lost while busy is reached
-  only in test mode after a `rst_n` pulse that the configuration side sees;
-  no bench run makes it (coverage 99.7% of lines, 99.5% of branches).
+  in test mode after a `rst_n` pulse that the configuration side sees, and
+  also outside test mode, by a lane-table access captured at the second
+  `cfg_clk` edge after a short `rst_n` falls; no bench run makes it
+  (coverage 99.7% of lines, 99.5% of branches).
 - The final fanout is at the limit of 24, with an antenna diode counted.
 - `clk` skew 0.233 ns leaves 0.017 ns to the 0.25 ns bar, and in shift and
   capture `clk` may lag `cfg_clk` by only 0.026 ns at the pins (integration
@@ -145,9 +147,9 @@ spare grid, scan plan and abstract.
   as the lock holds them. `design.json` chains run `jet_mask` behind
   `sparse`, and the interface specification and the model hold `JET_MASK`
   from release 1.5 on. Every formal scope and miter that holds the moment
-  unit drives its `jet_mask` from one free input (run f8). Release 1.5's
-  ECO files, configuration, faults and views left the main line; release
-  1.5 is rebuilt from 20600e5.
+  unit drives its `jet_mask` from one free input (run f8). Release 1.6
+  builds without release 1.5's ECO files; release 1.5 is rebuilt from
+  20600e5.
 - Tree stage (`flow/cts.tcl`): register leaves of `buf_8` are `buf_4`
   where the slow-corner slew stays within 0.095 ns (297 of 685). Each spare
   gate has a `buf_4` leaf on an ungated tree net that the clock reaches
@@ -249,9 +251,10 @@ change with nothing open.
 Release 1.5 adds `CONTROL[1]` `JET_MASK`. While it is 1, bit 39
 (`delayed_jet`) of every frame word is sent as 0, bits 36 to 38 are sent
 unchanged, and `JET_COUNT` counts the words as sent. It is made on release
-1.4's final database with spare cells alone. The files named below are at
-its commit, 20600e5; they left the main line at release 1.6, whose RTL holds
-the mask:
+1.4's final database with spare cells alone. The RTL holds the mask from
+release 1.6 on. The files named below are in the tree, where section
+"Repository" lists them, except `views/release_1.5/`, which is at release
+1.5's commit, 20600e5, only:
 
 - `eco/jet_mask.patch` holds the change to the RTL, the interface
   specification, the model, the generator with its `jet_mask` vectors and the
