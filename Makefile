@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAMP := tclsh flow/stamp.tcl
 SETUP := flow/setup.tcl constraints/func.sdc
 
-.PHONY: all synth floorplan scan pdn place spares repair report early lock checks check-floorplan check-fanout check-fanout-final scan-shift fourstate power-up ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources pin-order spare-map signoff signoff-base final-checks check-spares check-spares-final scan-shift-final check-em proofs clean FORCE
+.PHONY: all synth floorplan scan pdn place spares repair report early lock checks check-floorplan check-fanout check-fanout-final scan-shift fourstate power-up ci ci-model ci-vectors ci-signoff ci-flow ci-early power-sources pin-order spare-map signoff signoff-base final-checks check-spares check-spares-final scan-shift-final check-em check-antenna-gds antenna-fault proofs clean FORCE
 
 all: report
 
@@ -182,7 +182,7 @@ signoff-base:
 
 final-checks:
 	@passed=0; failed=0; \
-	for step in check-floorplan check-fanout-final check-spares-final scan-shift-final fourstate power-up check-em check-views clock-figures; do \
+	for step in check-floorplan check-fanout-final check-spares-final scan-shift-final fourstate power-up check-em check-views clock-figures check-antenna-gds; do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
@@ -199,13 +199,28 @@ check-spares-final: $(BUILD_DIR)/6_final.odb
 scan-shift-final: $(BUILD_DIR)/6_final.odb
 	scripts/scan_shift/run.sh $<
 
+# Antenna ratios on the final GDS, with the SRAMs' own gates and wires
+check-antenna-gds: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.odb
+	python3 scripts/check_antenna_gds.py $(BUILD_DIR)/6_final.gds $(DESIGN) $(BUILD_DIR)/antenna $(BUILD_DIR)/6_final.odb
+
+# The same check, seen to fail on a small layout with one gate whose Metal1
+# ratio is about 460 (tests/faults/antenna_gate.py)
+antenna-fault:
+	python3 tests/faults/antenna_gate.py
+	@if python3 scripts/check_antenna_gds.py build/faults/antenna_gate.gds antenna_fault build/faults/antenna \
+	    | tee build/faults/antenna_check.log; then \
+	  echo "FAIL: the antenna check passed a layout with a gate over the ratio limit"; exit 1; fi
+	@grep -q "^FAIL: 1 gates over an antenna ratio of 220" build/faults/antenna_check.log \
+	  || { echo "FAIL: the antenna check failed for another reason"; exit 1; }
+	@echo "PASS: the antenna check fails on a gate with a Metal1 ratio over 220"
+
 check-em: $(BUILD_DIR)/6_final.odb
 	DATABASE=$< CURRENT_DIR=$(SIGNOFF_OUT)/ir $(OPENROAD) scripts/check_em.tcl
 
 # Continuous integration
 # Every step runs even after an earlier one failed, and the last line counts
 # them in the form that CI reads.
-CI_STEPS := ci-model ci-vectors ci-signoff ci-flow ci-early check-floorplan check-fanout check-spares scan-shift fourstate power-up
+CI_STEPS := ci-model ci-vectors ci-signoff ci-flow ci-early check-floorplan check-fanout check-spares scan-shift fourstate power-up antenna-fault
 
 ci:
 	@passed=0; failed=0; \

@@ -8,6 +8,7 @@ set input_stage [expr {$round == 1 ? "5_route" : "5_balance_[expr {$round - 1}]"
 set stage 5_balance_$round
 open_stage $build_dir/$input_stage.odb
 source flow/backend.tcl
+source flow/diodes.tcl
 source flow/branches.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -377,6 +378,10 @@ if {!$global_route_open} {
   exit
 }
 
+# A new cell in front of an SRAM clock pin needs a diode of its own
+# (flow/diodes.tcl). The new diodes are legalized with the other new cells.
+protect_macro_pins 0
+
 # Legalize only new and resized cells
 set changed [dict create]
 foreach inst [$block getInsts] {
@@ -465,6 +470,7 @@ if {$markers > 0 || $antennas > 0 || ![design_is_routed]} {
 }
 
 # Save before extraction, which drops the router's patches
+check_macro_diodes $stage
 save_stage $stage
 
 # Measure again on the new extraction
