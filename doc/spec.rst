@@ -490,6 +490,16 @@ The outline is a 2:1 rectangle whose long north edge faces the link block.
 * The register port, clocks, resets and scan pins are on the south edge, with
   the configuration-side logic behind them. ``clk`` enters the tree from the
   south.
+* Every SRAM input has an antenna diode (``antennanp``) or, where it is
+  tied, its own tie cell in the rows below its macro's halo, within 45 um of
+  the pin, and every gate that an ``A_DOUT`` pin drives (the read registers)
+  has a diode beside it, within 12 um of its input. The route stage puts
+  them there before global routing, holding the read registers in place,
+  and each later stage that adds a cell on such a net adds its diode
+  (``flow/diodes.tcl``). The SRAMs' abstracts give their pins antenna
+  areas far from the layout's, so the router's antenna check cannot judge
+  these nets; ``make check-antenna-gds`` measures them on the final GDS
+  (section "Antennas").
 
 Signals route no higher than Metal5. The SRAMs block Metal1 to Metal4 over
 their whole area, so the north pins lie only between the pairs, and no route
@@ -519,6 +529,34 @@ buffer of the same cell each. Registers on port paths stay
 within 500 ps of the mean arrival. The SRAM clock pins may be clocked earlier
 than the registers around them, where the timing reports show that this
 helps the read path and the macro input hold.
+
+Antennas
+========
+
+The kit's antenna rule holds the metal area on each layer and below, over
+the gate area that it joins, to 200 where no diode is joined. Sign-off's
+antenna check and the router's ``check_antennas`` judge each net from the
+abstracts: the standard cells' LEF gives their gate and diffusion areas,
+but the SRAM abstract gives each pin a gate and metal area far from its
+layout's. An SRAM input's own Metal2 wire, inside the macro, gives its
+gates a ratio of up to 122 (run q9).
+
+The flow therefore puts a diode beside every SRAM input, or its own tie
+cell where the input is tied, and beside every gate that an SRAM output
+drives (section "Floorplan"), so that the router joins each of those gates
+to a diffusion on Metal1 or Metal2 near the pin.
+
+``make check-antenna-gds`` (``scripts/check_antenna_gds.py``, in the final
+checks) measures the final GDS, with the macros' gates and wires merged,
+with a copy of the kit's KLayout antenna deck made at run time. Where the
+kit's deck takes a gate as protected by any diffusion on its net, however
+high the metal that joins it, the copy counts each layer's metal until a
+diffusion of more than 0.16 um2 is joined on that layer or below. The check
+lists each gate over 200, and fails on one over 220 or on any marker of the
+deck's other rules. ``make antenna-fault`` (in CI) shows it failing on a
+small layout with one gate at a ratio of 461.5. Release 1.8's layout has no
+gate over 200 (run c18); release 1.7's had four, two inside each of the
+lane 0 and lane 1 SRAMs, at 258.3 and 232.3 (run q8).
 
 Sizes and margins
 =================
@@ -1160,16 +1198,16 @@ Weaknesses and open points
      - The placer spreads each cone's accumulator over about 900 um in
        bit slices, because the lanes' broadcast and the rank unit's
        selects join equal bits of all cones. The carry chain of the 30-bit
-       ``E*t*t`` sum then crosses the block. In release 1.7 it is the worst
-       setup path again: from ``crossing.clear_leaf[26]`` into
-       ``g_cone[6].accumulator.acc_moment2[29]``, with 0.192 ns to spare
-       (run c17).
+       ``E*t*t`` sum then crosses the block. In release 1.8 it is the worst
+       setup path again: from ``crossing.clear_leaf[2]`` into
+       ``g_cone[0].accumulator.sum_t2[29]``, the sum's output register,
+       with 0.241 ns to spare (run c18).
    * - register fanout
-     - 23 on release 1.7's placed layout and 24 on its final layout, against
-       the limit of 24 (run c16). The 24th sink of
-       ``g_lane[0].lane_input.cal_accept`` is an antenna diode that routing
-       added, which the check counts like any input pin, so the final layout
-       has no margin.
+     - 23 on release 1.8's placed and final layouts, against the limit of 24
+       (run c18). The check counts an antenna diode like any input pin, and
+       routing may add one to a net of 23 sinks, as it did in release 1.7
+       (24 on its final layout), so the final layout keeps one sink of
+       margin at most.
    * - the lost-request branch of ``djc_regs``
      - A request flag can fall while the compute side is busy with it in
        test mode, after a ``rst_n`` pulse that the configuration side sees,
@@ -1177,6 +1215,12 @@ Weaknesses and open points
        second ``cfg_clk`` edge after a short ``rst_n`` falls. No bench run
        makes either case, so the branch that notes the lost request is the
        one line and branch that coverage leaves unreached (run c17).
+   * - antennas at the SRAM pins
+     - The GDS antenna check (section "Antennas") reads no gate over 200 on
+       release 1.8's layout, but it reports no margin below 200, and it names
+       each marker by its instance, not its net. The SRAM's own wire gives an
+       input's gates up to 122 (run q9). The diodes at the SRAM pins pushed
+       66 spare cells of 10 groups aside, by up to 47.48 um (run c18).
    * - test-mode power-up
      - In test mode the compute side takes the request flag as it stands
        after ``rst_n``, so after a power-up in test mode the port's unreset

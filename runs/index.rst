@@ -13,7 +13,7 @@ runs of release 1.1, with the flow's own timing. Rows m are mutant draws and
 rows f runs of ``make proofs``. Row b is a power breakdown, and rows a the
 runs of release 1.3's power measures, each judged by sign-off's power and
 timing checks alone. Row g is a fault run, and rows q reports on finished
-builds. Rows r9 to c11, r11 to s13, q1 and q2 are release 1.4's, rows b15 to c15 release 1.5's, rows f8 to s17 release 1.6's, and rows s18 to c17 release 1.7's. From run p7 on
+builds. Rows r9 to c11, r11 to s13, q1 and q2 are release 1.4's, rows b15 to c15 release 1.5's, rows f8 to s17 release 1.6's, rows s18 to c17 release 1.7's, and rows q8 to c19 release 1.8's. From run p7 on
 the flow extracts and times its corners as sign-off does. Release 1.2 changed
 the RTL once more, to release 1.1's function, which the lock holds.
 
@@ -1146,3 +1146,73 @@ reset of the signals that reach the SRAM pins.
      - 0
      - 763,222
      - `Release 1.7: the power-up mend and the final fanout check <release-1.7.rst>`_
+   * - q8
+     - 8
+     - scripts/check_antenna_gds.py (stricter copy of the kit's antenna deck) on release 1.7's layout, rebuilt by make THREADS=8 gds at 317a8ee, 7.0 min: 4 gates over 200, all over 220: two inside the lane 0 SRAM at 258.3 (over 200 from Metal3), two inside the lane 1 SRAM at 232.3 on Metal4 (from Metal3)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.8: antenna diodes at the SRAM pins <release-1.8.rst>`_
+   * - q9
+     - 8
+     - the same deck copy with the Ant.b limit at 0 on the SRAM's own GDS, 18 s: an input's own wire gives its gates up to 122.0, all on Metal2; 24 gates over 40
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.8: antenna diodes at the SRAM pins <release-1.8.rst>`_
+   * - g2
+     - 8
+     - make antenna-fault: tests/faults/antenna_gate.py's layout, one gate at 461.5 from Metal1; the check fails, as required
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.8: antenna diodes at the SRAM pins <release-1.8.rst>`_
+   * - r18
+     - 8
+     - working build of the new flow (f6383c2's, comments aside) from release 1.7's 4_cts (attempts stopped at the route stage on 3 read-register diodes out of reach, and at the ECO on scan_en timing at -0.157 ns, both mended): 205 SRAM-pin diodes, 61 tie cells moved; balance 0.487, 0.267, 0.248 ns; ECO setup +0.241, hold +0.030 ns (flow); clk skew 0.236 ns; fanout 23; GDS antenna check: none over 200, 9.1 min
+     - +0.241
+     - 
+     - +0.030
+     - 
+     - 0
+     - 
+     - `Release 1.8: antenna diodes at the SRAM pins <release-1.8.rst>`_
+   * - c18
+     - 8
+     - make THREADS=8 signoff in a fresh clone of f6383c2, 112 min: balance 0.487, 0.267, 0.248 ns; signoff SIGNOFF PASS, 32 checks, record 19 of 19; final checks 10 passed, 0 failed (fanout 23, clk skew 0.236 ns, views 17.4 ps, check-em 9.8%, spares 91.51 um, power-up 3 of 3, GDS antenna check 0 markers in 13.0 min); then make shift-paths (crossing hold 0.026 and 0.184 ns, fast) and the three pictures; timing models and spare map equal to r18's
+     - +0.241
+     - 
+     - +0.026
+     - 
+     - 0
+     - 764,459
+     - `Release 1.8: antenna diodes at the SRAM pins <release-1.8.rst>`_
+   * - s21
+     - 8
+     - signoff --record --only bench,size,placement,routing,power,slack,constrained,exceptions on c18's build: wrote runs/signoff.csv (setup +0.241 ns, hold +0.026 ns, 24.912 mW)
+     - +0.241
+     - 
+     - +0.026
+     - 
+     - 
+     - 764,459
+     - `Release 1.8: antenna diodes at the SRAM pins <release-1.8.rst>`_
+   * - c19
+     - 8
+     - signoff --release on c18's build at d1723a8: SIGNOFF PASS, 32 checks, faults 14 of 14, record 19 of 19, goals 9 of 9, rebuilt 6 of 6; 24.912 mW, clock 8.642 mW, IR drop 0.066%, clk skew 0.236 ns, hold +0.026 ns (shift, fast), +0.030 ns (func, fast); mutants 30 of 30 and 20 of 20; coverage 99.7% of lines, 99.5% of branches; 0 DRC markers, LVS clean
+     - +0.241
+     - 
+     - +0.026
+     - 
+     - 0
+     - 764,459
+     - `Release 1.8: antenna diodes at the SRAM pins <release-1.8.rst>`_

@@ -18,7 +18,7 @@ The SRAM pairs sit at the north corners with their pins facing south, the hit
 and frame pins fill the north edge between them, and the register port, clocks
 and scan pins are on the south edge. The vertical lines are the TopMetal1
 supply straps. The picture is `doc/layout.png`, written by `make
-layout-picture` from release 1.7's final layout (run c16).
+layout-picture` from release 1.8's final layout (run c18).
 [doc/spares.png](doc/spares.png) marks the 56 spare-cell groups on the same
 layout (`make spare-picture`).
 
@@ -34,6 +34,7 @@ layout (`make spare-picture`).
 | 1.5 | 20600e5 | `CONTROL[1]` `JET_MASK` as a metal-only change on release 1.4's final database: 11 spares rewired, no cell added, removed, moved or resized, Via1 to Metal5 changed and the merged Metal1 layer unchanged; 24.966 mW, setup +0.279 ns, hold +0.048 ns, `clk` skew 0.289 ns with the mask register (runs c14, c15) | `make signoff` in a clean clone of 20600e5, which builds release 1.4, signs it off, and then makes and signs off the change ([runs/release-1.5.rst](runs/release-1.5.rst)); its records and documents followed in later commits |
 | 1.6 (not released) | 1ec6070 | release 1.5's function in the RTL, rebuilt from RTL to GDS with release 1.4's floorplan, pin order, grid, spare grid, scan plan and abstract; `buf_4` leaves where slew allows, spare branches balanced below their gates, and the `clk` branches balanced again on the routed layout; signed off on a working build only (runs r16c, s17) | not released: no `make signoff` in a fresh clone was run, and release 1.7 takes its place ([runs/release-1.6.rst](runs/release-1.6.rst)) |
 | 1.7 | bd8c411 | release 1.6 with the register port's power-up mend: the compute side takes no access after `rst_n` until it has seen the request flag low; the fanout check on the final layout, and no gate cloning after placement; 24.902 mW, setup +0.192 ns, hold +0.026 ns, `clk` skew 0.233 ns (runs c16, c17) | `make signoff` in a clean clone of bd8c411 ([runs/release-1.7.rst](runs/release-1.7.rst)); its records and documents followed in later commits |
+| 1.8 | f6383c2 | release 1.7 with an antenna diode beside every SRAM input and every gate that an SRAM output drives, and an antenna check on the final GDS that reads the SRAMs' own gates and wires; 24.912 mW, setup +0.241 ns, hold +0.026 ns, `clk` skew 0.236 ns (runs c18, c19) | `make signoff` in a clean clone of f6383c2 ([runs/release-1.8.rst](runs/release-1.8.rst)); its records and documents followed in later commits |
 
 Each clone must sit beside the locked files of its own time: the lock check
 of release 1.0 or 1.1 fails against release 1.2's locked RTL, which holds the
@@ -45,7 +46,119 @@ but changes what four flip-flops capture, so the chip's scan patterns must
 be made again from its netlist (integration notes, section "Release 1.5").
 Release 1.7 is a new full mask set with the same abstract and pin file, and
 new timing models, spare map and chain lengths (integration notes, section
-"Release 1.7").
+"Release 1.7"). Release 1.8 is again a new full mask set, with release
+1.7's abstract, pin file and chain lengths and new timing models and spare
+map (integration notes, section "Release 1.8").
+
+## Targets and results, release 1.8
+
+Figures are from run c19, `signoff run signoff/djc_top.toml --release` on
+the build of run c18, and from c18's final checks, unless another run is
+named. c18 is `make THREADS=8 signoff` in a fresh clone of f6383c2 beside
+the locked files, with nothing changed while it ran.
+
+| target (requirements, release plan) | limit | measured | run |
+|---|---|---|---|
+| setup, slow corner (goal `setup_slack_ns`) | at least +0.10 ns | +0.241 ns, func and load | c19 |
+| hold, both corners | no negative slack, in every mode | +0.030 ns fast in func and load, +0.026 ns fast in shift, +0.106 ns slow in shift | c19 |
+| power on the workload (goal `power_mw`) | at most 25.0 mW | 24.912 mW | c19 |
+| clock network power (goal `clock_power_mw`) | at most 8.8 mW | 8.642 mW | c19 |
+| `clk` skew over every register, slow corner | at most 0.25 ns | 0.236 ns over 5,157 register clock pins | `scripts/clock_figures.tcl`, c18 |
+| spare flip-flop clock arrival, slow corner | within the registers' range widened by 0.1 ns | 106 on `clk` at 2.538 to 2.690 ns (registers 2.490 to 2.726 ns), 6 on `cfg_clk` at 2.460 to 2.467 ns (registers 2.437 to 2.528 ns) | c18 |
+| latency, throughput | 16 cycles constant; 4 hits a cycle; one frame a crossing | 16, spread 0; 4; 1 | c19 |
+| bench, coverage and mutants | every run; 90%; 85% and 70% | 16 of 16 items on the RTL, 24 of 24 on both netlists; 99.7% of lines and 99.5% of branches; 30 of 30 and 20 of 20 caught, 4 and 1 more proved equivalent | c19 |
+| power-up with the shortest resets (`make power-up`) | no access that the host did not make; every register at its reset value | 3 of 3 cases pass | c18 |
+| register fanout, placed and final layout | at most 24 sinks | 23 placed, 23 final | `scripts/check_fanout.tcl`, c18 |
+| die, pins, abstract | release 1.0's outline; LEF and pin file equal to `views/` byte for byte | equal (rebuilt check) | c19 |
+| timing models | within 20 ps of the flat timing | within 17.4 ps | `scripts/check_views.tcl`, c18 |
+| spares | 56 groups of 21 cells on release 1.4's grid, none used; every cell within 120 um | 56 groups, none used; 91.51 um at worst | `scripts/check_spares.tcl`, c18 |
+| scan | every flip-flop on the 8 chains; compute chains within one flip-flop | 5,363 on chains; compute chains of 751 and 752, configuration chain of 100 | c18 |
+| IR drop, grid currents | 1.5% per rail; DC current limits | 0.066%; worst segment at 9.8% | c19; `scripts/check_em.tcl`, c18 |
+| DRC, LVS, antennas | no marker, no waiver | 0 markers; LVS clean; antennas clean | c19 |
+| antennas on the GDS, SRAM gates and wires included (`make check-antenna-gds`) | no gate over the kit's ratio of 200 | none over 200 (0 markers, 13.0 minutes) | `scripts/check_antenna_gds.py`, c18 |
+| `make proofs` | every proof ends as listed | not run again: release 1.8's RTL is release 1.7's, where 15 passed and 2 failed: the ports driver on an expectation that release 1.7 changed, which passes when run again with it (f9b), and the moment driver's three upstream time-outs | f9, f9b |
+
+## Release 1.8
+
+Release 1.8 is release 1.7 with antenna diodes at the SRAM pins, rebuilt
+from RTL to GDS with release 1.4's floorplan, pin order, grid, spare grid,
+scan plan and abstract. The RTL is release 1.7's.
+
+- Sign-off's antenna check and the router's `check_antennas` read the
+  SRAMs' abstracts, whose pin areas are far from the layout's. On release
+  1.7's layout, rebuilt at 317a8ee, the kit's antenna deck in the stricter
+  copy described below finds four gates, two inside each of the lane 0 and
+  lane 1 SRAMs, at ratios of 258.3 from Metal3 and 232.3 on Metal4, against
+  the limit of 200 (run q8).
+- The route stage now puts an `antennanp` in the rows below the halo within
+  45 um of every driven SRAM input (116), moves each tied input's own tie
+  cell within the same reach (252 tie cells, 61 moved), and puts an
+  `antennanp` within 12 um of each of the 64 read registers that an
+  `A_DOUT` pin drives, with the read registers held in their places
+  (`flow/diodes.tcl`). Later stages add a diode for any new gate on such a
+  net, and each stage stops if a pin is out of reach.
+- The ECO's `repair_design` uses `buf_4` or larger, since its buffers
+  drive wires that are not routed yet.
+- `make check-antenna-gds` (`scripts/check_antenna_gds.py`), one of the
+  final checks, runs a copy of the kit's KLayout antenna deck, made at run
+  time, on the final GDS with the macros merged, in which each layer's metal
+  counts until a diffusion is joined on that layer or below. It lists gates
+  over 200 and fails on one over 220 or on a marker of another rule. `make
+  antenna-fault`, in CI, shows it failing on a small layout with one gate
+  at 461.5. Release 1.8's layout has no gate over 200 (run c18).
+
+![Lane 0's SRAM edge](doc/sram_diodes.png)
+
+`doc/sram_diodes.png` (`make diode-picture`, from run c18's final layout)
+shows lane 0's SRAM at the top, its 20 um halo, and the rows below with the
+diodes and tie cells of its pins boxed in red.
+
+| figure | release 1.7 (c17, c16) | release 1.8 (c19, c18) |
+|---|---|---|
+| SRAM-pin diodes / all `antennanp` cells | 0 / 75 (on the rebuild at 317a8ee) | 205 / 273 (c18) |
+| gates over 200 on the GDS antenna check | 4 (run q8, on the rebuild at 317a8ee) | 0 |
+| power on the workload | 24.902 mW | 24.912 mW |
+| clock network | 8.641 mW | 8.642 mW |
+| setup, slow corner / hold, fast corner | +0.192 / +0.026 ns | +0.241 / +0.026 ns |
+| hold, fast corner, func and load | +0.052 ns | +0.030 ns |
+| `clk` skew, slow | 0.233 ns | 0.236 ns |
+| mean `clk` insertion, slow | 2.606 ns | 2.575 ns |
+| register fanout, final layout | 24 | 23 |
+| cell area | 763,222 um2 | 764,459 um2 |
+| IR drop, worst grid segment | 0.059%, 11.2% | 0.066%, 9.8% |
+
+The run record is [runs/release-1.8.rst](runs/release-1.8.rst).
+
+Open:
+
+- The GDS antenna check names each marker by the instance that holds it,
+  not by its net. It reports no margin below 200: the SRAM's own wire gives
+  an input's gates up to 122 (run q9), which leaves 78 for any route to the
+  pin on layers below the one where its diode is joined.
+- The check's copy of the kit's deck depends on four lines of the kit's
+  deck; a new kit version that changes them stops the check, by design.
+- The diodes at the SRAM pins pushed 66 spare cells of 10 groups aside, by
+  up to 47.48 um (group 47); the spare rules still hold (c18), and the map
+  in `views/` gives their places.
+- `clk` skew 0.236 ns leaves 0.014 ns to the 0.25 ns bar, and in shift and
+  capture `clk` may lag `cfg_clk` by only 0.026 ns at the pins (integration
+  notes, "Scan").
+- `make proofs`: the moment driver keeps its three upstream time-outs, so
+  its bound on the moment sums stays an assumption.
+- Test mode: after a power-up in test mode the port's unreset state can
+  still start an access until the scan tester sets it by shift.
+- The branch of `djc_regs` that notes a request lost while busy is reached
+  in test mode after a `rst_n` pulse that the configuration side sees, and
+  also outside test mode, by a lane-table access captured at the second
+  `cfg_clk` edge after a short `rst_n` falls; no bench run makes it.
+- No scan pattern set is made; the chip must make its patterns from the
+  release 1.8 netlist.
+- The bench gaps of release 1.6 stand: the mask's edge in 911 of the
+  `jet_mask` run's words is left to the bench's port-timing check, and a
+  `CONTROL` write held through `cfg_rst_n` with bit 1 set, and the mask in
+  test mode, are not run.
+
+Nothing stands in `signoff/pending` or `tb/pending`.
 
 ## Targets and results, release 1.7
 
@@ -571,7 +684,9 @@ bench vectors are current, runs `signoff run --only
 lock,design,bench,coverage,mutants`, takes the flow through placement, runs
 `signoff run --early` on the placed database, and runs the project's own
 checks (floorplan and scan rules, register fanout, spare rules, scan shift,
-four-state simulation, power-up simulation).
+four-state simulation, power-up simulation), and the GDS antenna check on a
+small layout with one gate over the ratio limit, which it must fail
+(`make antenna-fault`).
 
 | target | what it does |
 |---|---|
@@ -588,7 +703,9 @@ four-state simulation, power-up simulation).
 | `make spare-picture layout-picture` | `doc/spares.png` and `doc/layout.png` from the final layout |
 | `make proofs` | the equivalence proofs of mutants that no port can see, and of the clock gates (not in CI; about 50 minutes) |
 | `make power-up` | the power-up simulation of the register port's unreset state (`tb/djc_power_up_tb.sv`, Icarus) |
-| `make signoff` | the build to GDS, views, pin file and spare map, `signoff run signoff/djc_top.toml`, then the nine final checks (floorplan and scan rules, register fanout on the final layout, spare rules, scan shift, four-state and power-up simulations, grid currents, view check, clock figures); not the proofs or the reports |
+| `make check-antenna-gds` | the antenna check on the final GDS, with the SRAMs' own gates and wires (`scripts/check_antenna_gds.py`, about 7 minutes); `make antenna-fault` shows it failing on a small faulty layout |
+| `make diode-picture` | `doc/sram_diodes.png`, lane 0's SRAM edge with its antenna diodes and tie cells marked |
+| `make signoff` | the build to GDS, views, pin file and spare map, `signoff run signoff/djc_top.toml`, then the ten final checks (floorplan and scan rules, register fanout on the final layout, spare rules, scan shift, four-state and power-up simulations, grid currents, view check, clock figures, antennas on the GDS); not the proofs or the reports |
 
 Each stage writes its database under `build/djc_top/` and reruns only when
 the content of its inputs or settings changes. The thread count is a setting
